@@ -1,6 +1,9 @@
 include = "signoff/cti_engine.limits.toml"
 design = "designs/cti_engine.json"
 
+# About 45,000 cells after the tree and repair, with nine memories
+patience = 2
+
 [files]
 synth = "build/cti_engine/synth.v"
 odb = "build/cti_engine/final.odb"
@@ -38,3 +41,15 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Scan
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the engine's flops become mux-scan flops at the floorplan and its four chains are stitched after global placement, so the synthesized netlist has neither"
+
+# Power of engine 0 under the bench's sustained workload. The grid is fed
+# over its M6 supply pins, which the top's stacked vias land on.
+[power]
+workload = "test=workload"

@@ -18,7 +18,9 @@ if {$view eq "congestion"} {
   global_route -congestion_iterations $congestion_iterations -allow_congestion
 }
 
-# The view is drawn inside a short-lived GUI session
+# The view is drawn inside a short-lived GUI session, 800 pixels wide
+# unless WIDTH says otherwise
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}]
 proc draw {} {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -35,7 +37,7 @@ proc draw {} {
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
   }
-  save_image -width 800 $::env(OUTPUT_PNG)
+  save_image -width $::width $::env(OUTPUT_PNG)
 }
 gui::show draw false
 

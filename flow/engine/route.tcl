@@ -18,11 +18,10 @@ if {![grt::have_routes]} {
   error "the database holds no global route"
 }
 
-# The guides keep each net on the layers that the rules allow; M1 serves
-# only to reach the cells' pins
+# The layers are those of the rules (set_routing_layers), and the guides
+# keep each net on them; M1 serves only to reach the cells' pins
 detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \
   -output_maze $::env(REPORT_DIR)/5_2_route_maze.log \
-  -bottom_routing_layer M1 -top_routing_layer $top_routing_layer \
   -drc_report_iter_step 10 -verbose 1
 
 # ASAP7 states no antenna rules, so the check is expected to be empty.
@@ -30,8 +29,7 @@ detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \
 # diode cell.
 if {[check_antennas -report_file $::env(REPORT_DIR)/5_2_route_antennas.txt]} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $top_routing_layer -verbose 1
+  detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt -verbose 1
   check_antennas -report_file $::env(REPORT_DIR)/5_2_route_antennas.txt
 }
 
