@@ -83,8 +83,7 @@ dict for {name net} $nets {
 puts "ECO: $changed new or resized cells, [dict size $nets] nets routed again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -verbose 1
 filler_placement $filler_masters
 global_connect
 if {[catch {check_placement -verbose} message]} {

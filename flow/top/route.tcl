@@ -17,20 +17,17 @@ if {![grt::have_routes]} {
   error "the database holds no global route"
 }
 
-# The guides keep every net on the layers that the rules allow, and the
-# reserved M7 tracks are routing obstructions, so the router needs no more
-# than the guides and the kit's own rules
+# The layers are those of the rules (set_routing_layers), the guides keep
+# every net on them, and the reserved M7 tracks are routing obstructions
 detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \
   -output_maze $::env(REPORT_DIR)/5_2_route_maze.log \
-  -bottom_routing_layer M1 -top_routing_layer M7 \
   -drc_report_iter_step 10 -verbose 1
 
 # ASAP7 states no antenna rules, so the check is expected to be empty. Should
 # it find a net, the wire is split by jumpers, since the kit has no diode.
 if {[check_antennas -report_file $::env(REPORT_DIR)/5_2_route_antennas.txt]} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt -verbose 1
   check_antennas -report_file $::env(REPORT_DIR)/5_2_route_antennas.txt
 }
 

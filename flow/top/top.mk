@@ -50,9 +50,11 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   ENGINE_LEF=$(abspath $(TOP_ENGINE_LEF)) ENGINE_LIB=$(abspath $(TOP_ENGINE_LIB))
 
 # The engine's views are judged by content, since the engine's flow rewrites
-# them whenever it runs
+# them whenever it runs. Synthesis reads the engine's Liberty view only for
+# its pins, which the LEF names too, so only the LEF's content reruns it;
+# new timing in the views reruns the clock tree and what follows.
 $(TOP_SYNTH): $(call content_stamp,top_synth,$(TOP_RTL) constraints/cti_top_func.sdc flow/top/config.mk) \
-  $(call content_stamp,top_views,$(TOP_VIEWS)) $(TOP_PLATFORM)
+  $(call content_stamp,top_lef,$(TOP_ENGINE_LEF)) $(TOP_PLATFORM)
 	$(TOP_ORFS) clean_synth
 	taskset -c $(TOP_CPUS) $(TOP_ORFS) synth
 
