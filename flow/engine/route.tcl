@@ -33,6 +33,10 @@ if {[check_antennas -report_file $::env(REPORT_DIR)/5_2_route_antennas.txt]} {
   check_antennas -report_file $::env(REPORT_DIR)/5_2_route_antennas.txt
 }
 
+# The routed database is kept before the filler step, so that a failure
+# after this point costs no second route
+write_db [file rootname $::env(OUTPUT_ODB)]_unfilled.odb
+
 # Filler in every free site, so that every row is continuous; taps stay
 filler_placement $filler_masters
 global_connect

@@ -7,5 +7,7 @@
 set routing_adjustment {M2-M5 0.25 M6 0.10}
 set congestion_iterations 30
 
-# Filler for every free site, widest first
-set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Filler for every free site, widest first, in each flavour, since a
+# filler must match the implant of the cells beside it
+set filler_masters [lmap name {FILLER FILLERxp5} {lmap flavour {L R SL} {string cat $name _ASAP7_75t_ $flavour}}]
+set filler_masters [concat {*}$filler_masters]

@@ -74,5 +74,5 @@ set hold_margin 10
 # allocator's 32 gated trees crowd the middle of the spine
 set routing_adjustment 0.25
 set trunk_layer_adjustment 0.10
-set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+set filler_masters [concat {*}[lmap name {FILLER FILLERxp5} {lmap flavour {L R SL} {string cat $name _ASAP7_75t_ $flavour}}]]
 set eco_hold_margin 5
