@@ -3,7 +3,7 @@ Parula-CTI design review
 
 The plan was reviewed before design work, with only the statement of work and the plan at hand, by working concrete cases through it and recomputing its budgets. Findings DR1 to DR14 come from that review. DR15 to DR20 come from the same kind of review of the changed plan, after the engine was re-planned without rotated macros and the reset and ring handshakes were reworked. Every fix below is in the plan (``doc/plan.rst``) and the interface document (``doc/interface.rst``).
 
-Testbench runs are named by their plusargs (``+test=<name>``). All ten have run on the RTL of commit 4a06c5f (run bench-1 in ``runs/``). Nine pass. ``+test=core_reset`` fails on a latency assertion in ``cti_top`` after a core reset of 5 cycles with beats in flight, and passes with assertions off, so its port checks hold. Layout findings are covered by runs of the flow, recorded in ``runs/``. Where that run has not happened yet, the row says so.
+Testbench runs are named by their plusargs (``+test=<name>``). All ten pass on the RTL of commit 68481a5 (runs bench-1 and bench-2 in ``runs/``). Layout findings are covered by runs of the flow, recorded in ``runs/``. Where that run has not happened yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten have run 
      - medium
      - The busiest cut of the spine carries about 1,400 long horizontal nets on M4 and M6 only. A 55 um spine gives 1,504 derated tracks, 91% full before power and clock.
      - The spine is sized from its track count at 70% fill, 71.58 um for 1,370 nets. The engine became 176 x 146 um and the die 750 x 375 um in the plan. As built, the engine is 187.272 x 156.060 um, and the trial die was 790.128 x 395.064 um with a spine of 73.71 um.
-     - Run top-place-1: the global route has no overflow and uses 13.4% of the resources, and the busiest spine cut carries 608 nets on 1,535 M4 tracks and 178 on 1,151 M6 tracks. The top has not been routed yet
+     - Run top-grt-1, the top's global route after its clock tree: no overflow on any layer, 18.15% of the resources used, and the busiest spine cut (at the die's centre) carries 1,049 nets on 2,085 M2 tracks, 530 on 1,563 M4 tracks and 432 on 1,172 M6 tracks. Its congestion map is in the run's record. The top has not been routed in detail yet
    * - DR10
      - medium
      - The engines draw about 1.8 W/mm2. A reference case with 16 um bumps 50 um apart read 1.3% at 1.6 W/mm2, so the top's first share of 1.5% had no margin, while the engine's 0.5% was generous.
@@ -68,7 +68,7 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten have run 
      - medium
      - Every SRAM input needs 50 ps of hold at every corner. About 1,600 inputs per engine at five buffers each is about 8,000 cells, a third over the cell estimate.
      - The macros' clock pins are connected to the register tree after clock-tree synthesis, and the remaining hold buffers are carried in the cell count.
-     - Engine run after clock-tree synthesis, hold buffer count and hold slack: not run yet. Before the tree the engine's hold slack is +10.7 ps (run engine-place-4), which says nothing about the macros' 50 ps
+     - Run engine-cts-1: with the memories' clock pins on the register tree, hold repair needs 1,795 buffers (12 of them on memory inputs, 1,152 on the ingress ports) and leaves +6.9 ps at SS and +3.1 ps at FF with placement parasitics. A first run that gave each memory its own buffer needed 6,780
    * - DR12
      - medium
      - With six engines, two rows of three 176 um engines are 562 um wide, so a 2:1 die is 281 um tall, less than the two rows alone.
@@ -78,7 +78,7 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten have run 
      - medium
      - Template memories turned R90 have north-south M4 supply stripes, parallel to the M5 straps, so M5 cannot reach them, and their signal pins become small M4 squares along one edge.
      - Superseded by DR15. No macro is rotated, every macro's M4 stripes run east-west, and the engine's M5 straps cross them.
-     - ``check_power_grid`` passes on both nets of the placed engine (run engine-place-4). Sign-off grid and macro checks, and pin access and supply vias in the engine's route: not run yet
+     - ``check_power_grid`` passes on both nets of the placed engine (run engine-place-4). The engine's first detailed route reached no router marker, pin access to the memories included (run engine-route-1), but its database was lost at the filler step. Sign-off grid, macro and routing checks on a written route: not run yet
    * - DR14
      - medium
      - A ring write is in mid-handshake when ``rst_n`` falls. The core's acknowledge is cleared while the ring's request stays up, so either the old write lands in the freshly cleared table or the ring waits forever.

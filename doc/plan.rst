@@ -598,24 +598,29 @@ The reference model (``model/cti_model.py``) is written from this plan and the i
      - Result
      - Run
    * - testbench, ten runs
-     - nine pass, ``+test=core_reset`` fails on a latency assertion and passes with assertions off
-     - bench-1
+     - all pass
+     - bench-2
    * - line and branch coverage
      - 100% (960 lines, 351 branches)
      - bench-1
    * - mutants caught
-     - 26 of 30 (86.7%), 15 of 20 in control logic (75%)
-     - bench-1
+     - 27 of 30, 16 of 20 in control logic, seven survivors listed with their reasons
+     - bench-2
    * - four-state reset simulation (Icarus)
      - passes on the engine RTL and netlist and the top RTL and netlists
      - own check
    * - scan shift through every chain
-     - passes on the engine, 4 chains of 7,203 flops
-     - own check
+     - passes on the engine's tree netlist (4 chains, 7,203 flops) and the placed top through the engines (9 chains, 65,884 flops)
+     - scan-shift-1
    * - flat timing and skew over both levels
      - not measured, since it needs routed views of both levels
      -
 
-In ``+test=core_reset`` a core reset of 5 cycles with beats in flight empties pipelines that the assertion in ``cti_top`` looks back through, so the assertion fires although the ports behave as the interface says. The mutants and the coverage were taken with assertions off for that reason. The assertion must allow for the column resets before the run can pass.
+The latency assertions in ``cti_top`` skip the cycles whose look-back crosses a core reset, since the reset empties the spine's pipelines.
 
 Sign-off does not measure some of the targets, so our own scripts do: engine utilization, channel widths, flat timing and skew across both levels, the SLVT share, the rules reports (trunk layers, reserved M7 tracks, padding), scan shift through every chain and a four-state simulation in which no control output is unknown after reset. The ingress and egress latencies and the one-cycle arena pointer loop are checked by assertions in the RTL and by the testbench.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 68481a5. The runs since then (the clock trees, the global routes and the first detailed route of both levels) have not called for an RTL change: setup is met at global route on both levels (engine +7.9 ps in the working flow after engine-grt-1, top +6.7 ps in top-grt-1), the one hold miss is 1.0 ps at FF inside the engine, which the ECO stage takes, and the ports' budgets hold. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit message.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-These are the runs of the flow and the testbench that decided something, with the commit that each ran on. Slack is at SS with the functional constraints. Before the clock tree the clocks are ideal and the parasitics are estimated from placement, and the memories have typical-only views, so every slack below is an estimate. Nothing has been routed yet, so no run has a DRC count, and overflow is that of a global route where one was made.
+These are the runs of the flow and the testbench that decided something, with the commit that each ran on. Slack is at SS with the functional constraints. Before the clock tree the clocks are ideal and the parasitics are estimated from placement, and the memories have typical-only views, so every slack below is an estimate. Overflow is that of a global route where one was made. The one detailed route so far (engine-route-1) reached no router marker but was not written, so no run has a DRC count from the decks yet.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,33 @@ These are the runs of the flow and the testbench that decided something, with th
      -
      - 4,395 hold buffers
      - 4d82a01
+   * - `top-grt-1 <top-grt-1.rst>`_
+     - top
+     - global route, engine views from its tree
+     - +6.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     -
+     - 3,527 hold buffers
+     - b4d780b
+   * - `engine-route-1 <engine-route-1.rst>`_
+     - engine
+     - detailed route, lost at the filler step
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 router markers
+     - not written
+     - f4b0425
+   * - `scan-shift-1 <scan-shift-1.rst>`_
+     - both
+     - own scan flush, placed top and engine tree
+     -
+     -
+     -
+     -
+     -
+     - 65,884 flops in 9 chains
+     - b4d780b

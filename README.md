@@ -4,14 +4,14 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top after placement: eight engines in two mirrored rows around the spine (run top-place-2)](runs/layout.png)
 
-The design is not signed off. Both levels have been placed and have a first clock tree, and neither has been routed yet. Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. Both levels have clock trees and global routes without overflow. The engine's first detailed route reached no router marker but was lost at the filler step (run engine-route-1), and a second one is under way, so neither level has a GDS or a full sign-off run yet. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +10.3 ps after the clock tree, top +10.3 ps after its clock tree against the engine's clock-tree view; placement parasitics (estimates) | engine-cts-1, top-cts-2 |
-| Hold | SS and FF | sign-off timing | engine +6.9 ps at SS and +3.1 ps at FF after the tree, with 1,795 hold buffers; top +10.0 ps with 4,395 hold buffers; placement parasitics (estimates) | engine-cts-1, top-cts-2 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +10.3 ps after the clock tree and +7.9 ps at global route; top +6.7 ps at global route against the engine's clock-tree views (estimates) | engine-cts-1, top-grt-1 |
+| Hold | SS and FF | sign-off timing | engine +6.9 ps at SS and +3.1 ps at FF after the tree, with 1,795 hold buffers; top +10.2 ps at FF at global route, with 3,527 hold buffers (estimates) | engine-cts-1, top-grt-1 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | not measured yet | |
 | Ingress input delay | 380 ps | sign-off timing | not measured yet | |
@@ -28,12 +28,16 @@ The design is not signed off. Both levels have been placed and have a first cloc
 | Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine 0.44% VDD and 0.41% VSS at clock gates, 0.32% and 0.27% elsewhere, before the clock tree (estimate, over the share). Top: not measured yet | engine-place-4 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
 | Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Trunk layers not judged until routing | engine-place-3, top-place-1 |
-| Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: not checked yet | own check on the placed engine |
+| Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (placed netlists) | scan-shift-1 |
 | Size | about 24,000 cells per engine and 14,000 at the top (estimate) | sign-off placement | engine 33,363 placed, top 29,047 placed without engines | engine-place-4, top-place-1 |
 
-The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Routing, the clock trees, sign-off timing with extracted parasitics, IR drop, DRC and LVS have not been run at either level.
+The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have not been run at either level, and each such item stands in `signoff/pending`.
 
 The derivation of the sizes and margins is in [doc/plan.rst](doc/plan.rst), the port-level contract in [doc/interface.rst](doc/interface.rst), and the review findings with their covering tests in [doc/design_review.rst](doc/design_review.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit 68481a5. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 ## Building and testing
 
