@@ -111,10 +111,10 @@ $(ENGINE_BUILD)/klayout.lyt: $(PLATFORM_KIT)/KLayout/asap7.lyt flow/engine/engin
 
 $(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/klayout.lyt
 	env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=cti_engine -rd in_def=$(abspath $(ENGINE_BUILD)/final.def) \
-	  -rd in_files="$(ENGINE_CELL_GDS)" -rd seal_file="" -rd out_file=$(abspath $@).tmp \
+	  -rd in_files="$(ENGINE_CELL_GDS)" -rd seal_file="" -rd out_file=$(abspath $(@:.gds=.tmp.gds)) \
 	  -rd tech_file=$(abspath $(ENGINE_BUILD)/klayout.lyt) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/6_gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(@:.gds=.tmp.gds) $@
 
 # Reports after placement: area, timing at SS and a picture
 $(ENGINE_BUILD)/reports/4_place_timing.txt: $(ENGINE_BUILD)/4_place.odb $(call content_stamp,engine_report,flow/engine/report.tcl flow/engine/picture.tcl constraints/cti_engine_func.sdc $(ENGINE_COMMON))

@@ -119,10 +119,10 @@ $(TOP_BUILD)/klayout.lyt: $(PLATFORM_KIT)/KLayout/asap7.lyt $(TOP_ENGINE_LEF) fl
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TOP_ENGINE_GDS)
 	env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=cti_top -rd in_def=$(abspath $(TOP_BUILD)/final.def) \
-	  -rd in_files="$(abspath $(TOP_CELL_GDS) $(TOP_ENGINE_GDS))" -rd seal_file="" -rd out_file=$(abspath $@).tmp \
+	  -rd in_files="$(abspath $(TOP_CELL_GDS) $(TOP_ENGINE_GDS))" -rd seal_file="" -rd out_file=$(abspath $(@:.gds=.tmp.gds)) \
 	  -rd tech_file=$(abspath $(TOP_BUILD)/klayout.lyt) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(@:.gds=.tmp.gds) $@
 
 # Reports after placement: timing at SS, global-route congestion, a picture
 $(TOP_BUILD)/reports/4_place_timing.txt: $(TOP_BUILD)/4_place.odb $(call content_stamp,top_report,flow/top/report.tcl flow/top/spine.tcl constraints/cti_top_func.sdc $(TOP_COMMON))
