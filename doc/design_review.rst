@@ -63,7 +63,7 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten pass on t
      - medium
      - The engines draw about 1.8 W/mm2. A reference case with 16 um bumps 50 um apart read 1.3% at 1.6 W/mm2, so the top's first share of 1.5% had no margin, while the engine's 0.5% was generous.
      - The 2% per rail is split 0.3% in the engine and 1.7% at the top, and the M8 and M9 straps are sized for 2 W/mm2 over the engine rows.
-     - Sign-off IR drop at both levels: not run yet. The engine's estimate before the clock tree (run engine-place-4) reads 0.44% on VDD and 0.41% on VSS at clock gates, and 0.32% and 0.27% elsewhere, over its 0.3% share. The top has not been analysed
+     - Run engine-signoff-1: sign-off's static drop in the routed engine, fed over its M6 pins, is within 0.3% on VDD and 0.380% on VSS at a memory clock buffer, over the share. The top has not been analysed
    * - DR11
      - medium
      - Every SRAM input needs 50 ps of hold at every corner. About 1,600 inputs per engine at five buffers each is about 8,000 cells, a third over the cell estimate.

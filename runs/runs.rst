@@ -1,7 +1,7 @@
 Runs
 ====
 
-These are the runs of the flow and the testbench that decided something, with the commit that each ran on. Slack is at SS with the functional constraints. Before the clock tree the clocks are ideal and the parasitics are estimated from placement, and the memories have typical-only views, so every slack below is an estimate. Overflow is that of a global route where one was made. The one detailed route so far (engine-route-1) reached no router marker but was not written, so no run has a DRC count from the decks yet.
+These are the runs of the flow and the testbench that decided something, with the commit that each ran on. Slack is at SS with the functional constraints. Before the clock tree the clocks are ideal and the parasitics are estimated from placement, and the memories have typical-only views, so every slack below is an estimate. Overflow is that of a global route where one was made. Slack from engine-signoff-1 on is sign-off's, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,13 @@ These are the runs of the flow and the testbench that decided something, with th
      -
      - 65,884 flops in 9 chains
      - b4d780b
+   * - `engine-signoff-1 <engine-signoff-1.rst>`_
+     - engine
+     - routed, GDS, full sign-off (FAIL)
+     - -4.2
+     - -8.0
+     - -6.0 (SS)
+     - 0
+     - 0 router, 0 DRC, LVS pass
+     - 36,737 cells, 53.96%, 80.4 mW
+     - c0c619d

@@ -4,14 +4,14 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top after placement: eight engines in two mirrored rows around the spine (run top-place-2)](runs/layout.png)
 
-The design is not signed off. Both levels have clock trees and global routes without overflow. The engine's first detailed route reached no router marker but was lost at the filler step (run engine-route-1), and a second one is under way, so neither level has a GDS or a full sign-off run yet. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. Both levels have clock trees and global routes without overflow. The engine is routed and has had its first full sign-off run (engine-signoff-1): routing, DRC, LVS, power and most timing checks pass, and setup (-4.2 ps), hold (-6.0 ps), slew, VSS drop (0.380%) and the gate-level simulation fail, each in `signoff/pending`. The top is not routed in detail yet. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +10.3 ps after the clock tree and +7.9 ps at global route; top +6.7 ps at global route against the engine's clock-tree views (estimates) | engine-cts-1, top-grt-1 |
-| Hold | SS and FF | sign-off timing | engine +6.9 ps at SS and +3.1 ps at FF after the tree, with 1,795 hold buffers; top +10.2 ps at FF at global route, with 3,527 hold buffers (estimates) | engine-cts-1, top-grt-1 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine -4.2 ps at sign-off on 5 endpoints (routed, no ECO); top +6.7 ps at global route against the engine's clock-tree views (estimates) | engine-signoff-1, top-grt-1 |
+| Hold | SS and FF | sign-off timing | engine -6.0 ps at SS and -0.4 ps at FF at sign-off on one scan input (1,795 hold buffers after the tree); top +10.2 ps at FF at global route, with 3,527 hold buffers (estimates) | engine-cts-1, top-grt-1 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | not measured yet | |
 | Ingress input delay | 380 ps | sign-off timing | not measured yet | |
@@ -20,12 +20,12 @@ The design is not signed off. Both levels have clock trees and global routes wit
 | Ingress ports to engine buffer | at most 6 cycles | RTL assertions, testbench | `c + 3` for column `c`, at most 6 | bench-1 |
 | Output-bank read to egress ports | at most 8 cycles | RTL assertions, testbench | `6 - c` for column `c`, at most 6 | bench-1 |
 | Arena pointer update | one cycle on registered requests | testbench (back-to-back grants) | one cycle, `+test=back_to_back` passes | bench-1 |
-| Clock skew, flat over both levels | at most 100 ps | own flat timing script | not measured yet (needs routed views) | |
+| Clock skew, flat over both levels | at most 100 ps | own flat timing script | engine alone 70.5 ps at sign-off; flat not measured yet (needs the routed top) | engine-signoff-1 |
 | SLVT share | at most 35% of cells at each level | own script | engine 22.5%, top 19.6% | engine-place-4, own check on a trial top placement |
 | Engine starting utilization | 52% | sign-off placement, floorplan check | 52.00% at floorplan, 52.48% after placement | engine-place-4 |
 | Channels between engines | at most 12 um | floorplan check, own channel check | 11.880 um | top-place-3 |
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
-| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine 0.44% VDD and 0.41% VSS at clock gates, 0.32% and 0.27% elsewhere, before the clock tree (estimate, over the share). Top: not measured yet | engine-place-4 |
+| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine VSS 0.380% at a memory clock buffer, over its share, VDD within it, fed over its M6 pins. Top: not measured yet | engine-signoff-1 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
 | Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Trunk layers not judged until routing | engine-place-3, top-place-1 |
 | Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (placed netlists) | scan-shift-1 |
