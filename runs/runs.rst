@@ -247,3 +247,13 @@ These are the runs of the flow and the testbench that decided something, with th
      -
      - 1,228 hold cells after the tree, 240,823 um2 at 77%
      - 1858414
+   * - `top-route-trial-2 <top-route-trial-2.rst>`_
+     - top
+     - detailed route on tree views with delay cells (trial)
+     - -45.8 (extracted)
+     - -199.4
+     - -16.7 (FF)
+     - 0
+     - 0 router markers after 8 passes
+     - 1,285 hold cells
+     - 1858414, fa4ed9c

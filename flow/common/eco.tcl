@@ -8,21 +8,25 @@
 # and the procedure eco_global_route, which routes every net globally with
 # the level's layer adjustments.
 
-proc worst_slack {} {
-  set slack 0.0
+# Worst slack (ps) over both corners, of setup (max) or hold (min)
+proc eco_worst_slack {kind} {
+  set slack 1.0
   foreach name {slow fast} {
-    set scene [sta::find_scene $name]
-    set slack [expr {min($slack, [sta::worst_slack_scene $scene max], [sta::worst_slack_scene $scene min])}]
+    set slack [expr {min($slack, [sta::worst_slack_scene [sta::find_scene $name] $kind])}]
   }
   return [expr {$slack * 1e12}]
 }
 
+# Hold is kept to the margin, since flat timing across the hierarchy reads a
+# block's hold a few picoseconds worse than the block alone
 set block [ord::get_db_block]
 timing_summary $::env(REPORT_DIR)/5_3_eco_before.txt "$eco_level before the ECO, func mode, extracted parasitics"
 set slew_misses [sta::max_slew_violation_count]
-puts "ECO: worst slack [format %.1f [worst_slack]] ps, $slew_misses pins over their slew limit"
-if {[worst_slack] >= 0 && $slew_misses == 0} {
-  puts "ECO: no setup, hold or slew violation, the routed database is kept as it is"
+set setup [eco_worst_slack max]
+set hold [eco_worst_slack min]
+puts "ECO: worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps, $slew_misses pins over their slew limit"
+if {$setup >= 0 && $hold >= $eco_hold_margin && $slew_misses == 0} {
+  puts "ECO: setup and slew met and hold within its margin of $eco_hold_margin ps, the routed database is kept as it is"
   write_db $::env(OUTPUT_ODB)
   exit
 }
@@ -108,10 +112,50 @@ dict for {name net} $nets {
 puts "ECO: $changed new or resized cells, [dict size $nets] nets routed again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -verbose 1
+# Detailed route of the changed nets. The router can stop with DRT-1231 on
+# a pin of an unchanged cell that a new neighbour has left without an access
+# point; that pin's net then loses its wire too, and the route runs again.
+proc eco_detailed_route {block} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]
+    if {![llength $pins]} {
+      error "the ECO route stopped: $message"
+    }
+    set released 0
+    foreach pin $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set term [string range $pin [expr {[string last / $pin] + 1}] end]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "the ECO route stopped on pin $pin, whose cell is not in the database"
+      }
+      set net [[$inst findITerm $term] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+      }
+    }
+    if {!$released} {
+      error "the ECO route stopped on pins without an access point whose nets had no wire left: [join $pins {, }]"
+    }
+    puts "ECO: the route stopped on [llength $pins] pins without an access point ([join $pins {, }]); their nets are routed again (attempt $attempt)"
+  }
+  error "the ECO route stopped on pins without an access point four times"
+}
+
+eco_detailed_route $block
 if {[check_antennas -report_file $::env(REPORT_DIR)/5_3_eco_antennas.txt]} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -verbose 1
+  eco_detailed_route $block
   check_antennas -report_file $::env(REPORT_DIR)/5_3_eco_antennas.txt
 }
 # The router writes its marker report only when markers remain
