@@ -68,7 +68,7 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten pass on t
      - medium
      - Every SRAM input needs 50 ps of hold at every corner. About 1,600 inputs per engine at five buffers each is about 8,000 cells, a third over the cell estimate.
      - The macros' clock pins are connected to the register tree after clock-tree synthesis, and the remaining hold buffers are carried in the cell count.
-     - Run engine-cts-1: with the memories' clock pins on the register tree, hold repair needs 1,795 buffers (12 of them on memory inputs, 1,152 on the ingress ports) and leaves +6.9 ps at SS and +3.1 ps at FF with placement parasitics. A first run that gave each memory its own buffer needed 6,780
+     - Run engine-cts-1: with the memories' clock pins on the register tree, hold repair needs 1,795 buffers (12 of them on memory inputs, 1,152 on the ingress ports) and leaves +6.9 ps at SS and +3.1 ps at FF with placement parasitics. A first run that gave each memory its own buffer needed 6,780. Run engine-route-3 (clock-tree cells on the M5 straps): 1,800 hold buffers after the tree and 140 at global route, hold +3.8 ps at FF on global-route parasitics and -5.4 ps at SS on the routed engine's extracted parasitics, before an ECO that did not finish
    * - DR12
      - medium
      - With six engines, two rows of three 176 um engines are 562 um wide, so a 2:1 die is 281 um tall, less than the two rows alone.
@@ -78,7 +78,7 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten pass on t
      - medium
      - Template memories turned R90 have north-south M4 supply stripes, parallel to the M5 straps, so M5 cannot reach them, and their signal pins become small M4 squares along one edge.
      - Superseded by DR15. No macro is rotated, every macro's M4 stripes run east-west, and the engine's M5 straps cross them.
-     - ``check_power_grid`` passes on both nets of the placed engine (run engine-place-4). The engine's first detailed route reached no router marker, pin access to the memories included (run engine-route-1), but its database was lost at the filler step. Sign-off grid, macro and routing checks on a written route: not run yet
+     - ``check_power_grid`` passes on both nets of the placed engine (run engine-place-4). The engine's first detailed route reached no router marker, pin access to the memories included (run engine-route-1), but its database was lost at the filler step. Run engine-route-3: the engine routed again to no router marker after fourteen passes, pin access to every memory included. Sign-off grid, macro and routing checks on that route: not run yet
    * - DR14
      - medium
      - A ring write is in mid-handshake when ``rst_n`` falls. The core's acknowledge is cleared while the ring's request stays up, so either the old write lands in the freshly cleared table or the ring waits forever.

@@ -257,3 +257,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 router markers after 8 passes
      - 1,285 hold cells
      - 1858414, fa4ed9c
+   * - `engine-route-3 <engine-route-3.rst>`_
+     - engine
+     - detailed route; ECO route stopped
+     - -38.2 (extracted, before ECO)
+     - -215.7
+     - -5.4
+     - 0
+     - 0 router markers after 14 passes; ECO route stopped at 3,908
+     - 1,800 hold buffers after the tree, 140 at global route
+     - 9470bd5, ebc227f

@@ -53,6 +53,7 @@ foreach net [$block getNets] {
 # parasitics, and only the nets that repair changes are estimated from
 # their global route.
 remove_fillers
+pin_access
 eco_global_route
 global_route -start_incremental
 if {[catch {
@@ -80,6 +81,10 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+# New cells join the supply nets before the route, as after repair in the
+# global-route stage: the router reads an unconnected supply pin on a rail
+# or a strap's via as a short
+global_connect
 
 # Wires of every net on a new or resized cell, and of every net whose pins
 # changed, are routed again
@@ -118,7 +123,7 @@ global_route -end_incremental
 proc eco_detailed_route {block} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
       return

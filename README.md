@@ -4,14 +4,14 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top after placement: eight engines in two mirrored rows around the spine (run top-place-2)](runs/layout.png)
 
-The design is not signed off. Both levels have clock trees and global routes without overflow. The engine was routed and had its first full sign-off run (engine-signoff-1): routing, DRC, LVS, power and most timing checks passed, and setup (-4.2 ps), hold (-6.0 ps), slew, VSS drop (0.380%) and the gate-level simulation failed, each in `signoff/pending` with the fix that has followed (the tree's buffers and clock gates centred on the grid's M5 straps, an ECO that rebuilds its global route, the bench's assertions held off until reset). A denser engine grid halved the IR estimate but did not route (engine-grid-1, engine-route-2). The engine is being routed again with these fixes. The top has had a trial route on the engine's tree views (top-route-trial-1), not its route of record. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. Both levels have clock trees and global routes without overflow. The engine's first full sign-off run (engine-signoff-1) passed routing, DRC, LVS, power and most timing checks, and failed setup (-4.2 ps), hold (-6.0 ps), slew, VSS drop (0.380%) and the gate-level simulation, each in `signoff/pending`. The engine was then routed again with the clock tree's buffers and gates centred on the M5 straps (engine-route-3): no router marker after fourteen passes, but setup -38.2 ps and hold -5.4 ps on its extracted parasitics and 63 pins over the slew limit. Its ECO round repaired these on its own estimate, and the route of the changed cells then stalled near 3,900 markers, so the engine has no final database of this route yet and has not been judged by sign-off again. The top routed to no marker in a trial on the engine's clock-tree views once its hold repair used the kit's delay cells (top-route-trial-2); its route of record waits for the engine's final views. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine -4.2 ps at sign-off on 5 endpoints (routed, no ECO); top +6.7 ps at global route against the engine's clock-tree views, and -17.4 ps on the `ingress_ready` output after the tree was rebuilt with delay cells for hold (estimates) | engine-signoff-1, top-grt-1, top-grt-2 |
-| Hold | SS and FF | sign-off timing | engine -6.0 ps at SS and -0.4 ps at FF at sign-off on one scan input (1,795 hold buffers after the tree); top +10.0 ps at FF at global route, with 1,228 delay cells for hold after the tree (3,527 buffers before them) (estimates) | engine-cts-1, top-grt-1, top-grt-2 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine -4.2 ps at sign-off on 5 endpoints (routed, no ECO); engine -38.2 ps on the extracted parasitics of engine-route-3, before an ECO that did not finish; top -45.8 ps on the extracted parasitics of its trial route (engine's tree views, before ECO); top +6.7 ps at global route against the engine's clock-tree views, and -17.4 ps on the `ingress_ready` output after the tree was rebuilt with delay cells for hold (estimates) | engine-signoff-1, engine-route-3, top-grt-1, top-grt-2, top-route-trial-2 |
+| Hold | SS and FF | sign-off timing | engine -6.0 ps at SS and -0.4 ps at FF at sign-off on one scan input (1,795 hold buffers after the tree); engine -5.4 ps at SS on the extracted parasitics of engine-route-3 (1,800 hold buffers after the tree, 140 at global route), before an ECO that did not finish; top +10.0 ps at FF at global route, with 1,228 delay cells for hold after the tree (3,527 buffers before them) (estimates), and -16.7 ps at FF on the extracted parasitics of its trial route, before ECO | engine-cts-1, engine-signoff-1, engine-route-3, top-grt-1, top-grt-2, top-route-trial-2 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | not measured yet | |
 | Ingress input delay | 380 ps | sign-off timing | not measured yet | |
