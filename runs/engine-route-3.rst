@@ -79,4 +79,14 @@ The third attempt did not converge, and was stopped after eight passes:
     [INFO DRT-0199]   Number of violations = 3911.
     [INFO DRT-0199]   Number of violations = 3908.
 
-The same ECO on the top's trial route (top-route-trial-2) fell from 4,859 markers to 148 in two passes. A marker count that stays near 3,900 while the router rips up and reroutes suggests shapes that no reroute can move. The suspected cause, not yet confirmed by a marker report: the ECO joined its new cells to the supply nets only after the route, so that the supply pins of the 333 new and resized cells stood unconnected on the rails and beside the via stacks of the M5 straps while the router ran; the global-route stage joins them before its database is written. The marker report was not reached in that attempt. A run with the pin-access step before the ECO's global route, as in the global-route stage, repeated the first pass (9,294 markers) and was stopped for the next change: the ECO now joins new cells to the supply nets before the route and writes the marker report after every pass. No final database of this route has been written, and the engine has not been judged by sign-off again.
+The same ECO on the top's trial route (top-route-trial-2) fell from 4,859 markers to 148 in two passes. A marker count that stays near 3,900 while the router rips up and reroutes suggests shapes that no reroute can move. The suspected cause: the ECO joined its new cells to the supply nets only after the route, so that the supply pins of the 333 new and resized cells stood unconnected on the rails and beside the via stacks of the M5 straps while the router ran; the global-route stage joins them before its database is written. The marker report was not reached in that attempt. A run with the pin-access step before the ECO's global route, as in the global-route stage, repeated the first pass (9,294 markers) and was stopped for the next change: the ECO now joins new cells to the supply nets before the route and writes the marker report after every pass (commit daee91a).
+
+With that change (same repair, 333 new or resized cells), the first pass again left 9,294 markers, and the second 1,196 where the stalled attempt had left 3,859 and 4,469:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 9294.
+    [INFO DRT-0199]   Number of violations = 1196.
+    [ERROR DRT-1231] Pin u_bounds/u_ceiling/fine_1\[1\]$_SDFF_PP1_/D does not have access point
+
+The marker report after the second pass (387 metal spacing, 313 shorts, 295 end-of-line keep-outs, 79 cut spacing, 68 end-of-line spacing, 47 rechecks, 7 cut shorts) is spread over the die, 356 of the markers against a supply rail or strap, none gathered at one place. The third pass stopped with DRT-1231 on the same flop pin as before, and the route was repeated with that net released. No final database of this route has been written, and the engine has not been judged by sign-off again.
