@@ -264,6 +264,6 @@ These are the runs of the flow and the testbench that decided something, with th
      - -215.7
      - -5.4
      - 0
-     - 0 router markers after 14 passes; ECO route stopped at 3,908; 1,196 after the second pass with new cells on the supply nets
+     - 0 router markers after 14 passes; ECO route stopped at 3,908; with new cells on the supply nets 1,196 after the second pass, stalled at 1,205 after the ninth (stopped)
      - 1,800 hold buffers after the tree, 140 at global route
      - 9470bd5, ebc227f

@@ -4,7 +4,7 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top after placement: eight engines in two mirrored rows around the spine (run top-place-2)](runs/layout.png)
 
-The design is not signed off. Both levels have clock trees and global routes without overflow. The engine's first full sign-off run (engine-signoff-1) passed routing, DRC, LVS, power and most timing checks, and failed setup (-4.2 ps), hold (-6.0 ps), slew, VSS drop (0.380%) and the gate-level simulation, each in `signoff/pending`. The engine was then routed again with the clock tree's buffers and gates centred on the M5 straps (engine-route-3): no router marker after fourteen passes, but setup -38.2 ps and hold -5.4 ps on its extracted parasitics and 63 pins over the slew limit. Its ECO round repaired these on its own estimate, and the route of the changed cells then stalled near 3,900 markers, so the engine has no final database of this route yet and has not been judged by sign-off again. The top routed to no marker in a trial on the engine's clock-tree views once its hold repair used the kit's delay cells (top-route-trial-2); its route of record waits for the engine's final views. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. Both levels have clock trees and global routes without overflow. The engine's first full sign-off run (engine-signoff-1) passed routing, DRC, LVS, power and most timing checks, and failed setup (-4.2 ps), hold (-6.0 ps), slew, VSS drop (0.380%) and the gate-level simulation, each in `signoff/pending`. The engine was then routed again with the clock tree's buffers and gates centred on the M5 straps (engine-route-3): no router marker after fourteen passes, but setup -38.2 ps and hold -5.4 ps on its extracted parasitics and 63 pins over the slew limit. Its ECO round repaired these on its own estimate, and the route of the changed cells then stalled near 3,900 markers, and at 1,205 once the new cells were joined to the supply nets before the route, so the engine has no final database of this route yet and has not been judged by sign-off again. The top routed to no marker in a trial on the engine's clock-tree views once its hold repair used the kit's delay cells (top-route-trial-2); its route of record waits for the engine's final views. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
