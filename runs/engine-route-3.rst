@@ -89,4 +89,4 @@ With that change (same repair, 333 new or resized cells), the first pass again l
     [INFO DRT-0199]   Number of violations = 1196.
     [ERROR DRT-1231] Pin u_bounds/u_ceiling/fine_1\[1\]$_SDFF_PP1_/D does not have access point
 
-The marker report after the second pass (387 metal spacing, 313 shorts, 295 end-of-line keep-outs, 79 cut spacing, 68 end-of-line spacing, 47 rechecks, 7 cut shorts) is spread over the die, 356 of the markers against a supply rail or strap, none gathered at one place. The third pass stopped with DRT-1231 on the same flop pin as before, and the route was repeated with that net released. The repeated route fell from 10,484 markers to 2,391 in two passes and then stalled at 1,205 after its ninth pass (1,292, 1,218, 1,210, 1,205, 1,205), and was stopped. Its marker report is much like that of the first attempt (388 metal spacing, 321 shorts, 295 end-of-line keep-outs). The densest 10 x 10 um bin, at x 60 to 70 um and y 20 to 30 um, holds 159 markers on M2 to M4, on the supply nets, nets of ``u_bank_0`` and of ``u_ingress`` and an ``u_ingress`` clock leaf; the next bins lie at x 40 to 50 um, y 0 to 20 um. Why the router cannot clear them there has not been found yet; the place of the ECO's new cells against the memories' pins is the first thing to look at. No final database of this route has been written, and the engine has not been judged by sign-off again.
+The marker report after the second pass (387 metal spacing, 313 shorts, 295 end-of-line keep-outs, 79 cut spacing, 68 end-of-line spacing, 47 rechecks, 7 cut shorts) is spread over the die, 356 of the markers against a supply rail or strap, none gathered at one place. The third pass stopped with DRT-1231 on the same flop pin as before, and the route was repeated with that net released. The repeated route fell from 10,484 markers to 2,391 in two passes and then stalled at 1,205 after its ninth pass (1,292, 1,218, 1,210, 1,205, 1,205), and was stopped. Its marker report is much like that of the first attempt (388 metal spacing, 321 shorts, 295 end-of-line keep-outs). The densest 10 x 10 um bin, at x 60 to 70 um and y 20 to 30 um, holds 159 markers on M2 to M4, on the supply nets, nets of ``u_bank_0`` and of ``u_ingress`` and an ``u_ingress`` clock leaf; the next bins lie at x 40 to 50 um, y 0 to 20 um. Both lie in the south-west, between the east edge of the memory ``u_bank_0`` (x 33.8 um) and the west edge of ``u_offsets`` (x 83.6 um). Why the router cannot clear them there has not been found yet; the place of the ECO's new cells against the memories' pins is the first thing to look at. No final database of this route has been written, and the engine has not been judged by sign-off again.
