@@ -1,6 +1,8 @@
-# ECO round on a routed database, shared by both levels: timing and slew
-# repair on extracted parasitics, then only the changed nets are routed
-# again.
+# ECO round on a routed database, shared by both levels. First each cell on
+# a failing path or slew limit is swapped to another threshold flavour of the
+# same cell, whose outline and pins are the same, so that no cell moves and
+# no wire changes. Only what the swaps leave is repaired with new or resized
+# cells on extracted parasitics, and the changed nets are then routed again.
 #
 # The level's script has read the database, both corners, the constraints,
 # its wire values and the extracted parasitics of each corner, and sets
@@ -27,6 +29,135 @@ set hold [eco_worst_slack min]
 puts "ECO: worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps, $slew_misses pins over their slew limit"
 if {$setup >= 0 && $hold >= $eco_hold_margin && $slew_misses == 0} {
   puts "ECO: setup and slew met and hold within its margin of $eco_hold_margin ps, the routed database is kept as it is"
+  write_db $::env(OUTPUT_ODB)
+  exit
+}
+
+# Flavour swaps. Timing paths are expanded before any cell changes and
+# before the next path search, since a path kept across either refers to
+# timing data that no longer exists (an assertion in sta::Path::prevArc).
+set eco_slvt_share 0.33
+proc eco_flavour {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base tag]} {
+    return [list $base $tag]
+  }
+  return {}
+}
+proc eco_path_cells {paths} {
+  set cells {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend cells {*}[get_cells -quiet -of_objects $pin]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+proc eco_slvt_count {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set flavour [lindex [eco_flavour [[$inst getMaster] getName]] 1]
+    if {$flavour eq "" || [string match FILLER* [[$inst getMaster] getName]]} continue
+    incr cells
+    if {$flavour eq "SL"} {
+      incr slvt
+    }
+  }
+  return [list $slvt $cells]
+}
+# Swaps a cell to the given flavour; SLVT only while the level's share
+# stays under eco_slvt_share
+proc eco_swap {cell flavour} {
+  lassign [eco_flavour [get_property $cell ref_name]] base old
+  if {$base eq "" || $old eq $flavour} {
+    return 0
+  }
+  if {$flavour eq "SL"} {
+    lassign $::eco_slvt slvt cells
+    if {$slvt + 1 > $::eco_slvt_share * $cells} {
+      return 0
+    }
+    set ::eco_slvt [list [expr {$slvt + 1}] $cells]
+  } elseif {$old eq "SL"} {
+    lassign $::eco_slvt slvt cells
+    set ::eco_slvt [list [expr {$slvt - 1}] $cells]
+  }
+  replace_cell $cell $base$flavour
+  return 1
+}
+set eco_slvt [eco_slvt_count]
+set swaps 0
+# Setup: every cell of each path under 10 ps of slack to SLVT
+for {set round 1} {$round <= 4} {incr round} {
+  set count 0
+  foreach cell [eco_path_cells [find_timing_paths -path_delay max -slack_max 10 -group_path_count 3000 -endpoint_path_count 1]] {
+    incr count [eco_swap $cell SL]
+  }
+  incr swaps $count
+  if {!$count} break
+}
+# Slew: the driver of each pin over its limit to SLVT
+for {set round 1} {$round <= 3} {incr round} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+      lappend drivers {*}[get_cells -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    }
+  }
+  set count 0
+  foreach cell [lsort -unique $drivers] {
+    incr count [eco_swap $cell SL]
+  }
+  incr swaps $count
+  if {!$count} break
+}
+# Hold: each cell of a path under the hold margin one flavour slower, where
+# its own setup slack is at least 40 ps
+for {set round 1} {$round <= 4} {incr round} {
+  # Each scene's paths are expanded before the next search, which frees them
+  set cells {}
+  foreach scene {slow fast} {
+    lappend cells {*}[eco_path_cells [find_timing_paths -path_delay min -scenes $scene -slack_max $eco_hold_margin -group_path_count 3000 -endpoint_path_count 1]]
+  }
+  set count 0
+  foreach cell [lsort -unique $cells] {
+    set flavour [lindex [eco_flavour [get_property $cell ref_name]] 1]
+    if {$flavour ni {SL L}} continue
+    set spare 1
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack < 40} {
+        set spare 0
+      }
+    }
+    if {$spare} {
+      incr count [eco_swap $cell [expr {$flavour eq "SL" ? "L" : "R"}]]
+    }
+  }
+  incr swaps $count
+  if {!$count} break
+}
+# Slack read afresh after the swaps: the worst slack kept from before them
+# read -1.3 ns on the engine where a new session read +5 ps
+sta::delays_invalid
+set slew_misses [sta::max_slew_violation_count]
+set setup [eco_worst_slack max]
+set hold [eco_worst_slack min]
+lassign $eco_slvt slvt cells
+puts "ECO: $swaps flavour swaps; worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps, $slew_misses pins over their slew limit, SLVT [format %.1f [expr {100.0 * $slvt / $cells}]]% of $cells cells"
+timing_summary $::env(REPORT_DIR)/5_3_eco_swapped.txt "$eco_level after the ECO's flavour swaps, func mode, extracted parasitics"
+if {$setup >= 0 && $hold >= 0 && $slew_misses == 0} {
+  if {$hold < $eco_hold_margin} {
+    puts "ECO: hold is met but [format %.1f [expr {$eco_hold_margin - $hold}]] ps short of its margin; no cell is added for that, since the routed database's wires stay as they are only without new cells"
+  }
+  puts "ECO: the swaps meet setup, hold and slew; no cell moves and no wire changes"
   write_db $::env(OUTPUT_ODB)
   exit
 }
