@@ -6,9 +6,9 @@
 #
 # The level's script has read the database, both corners, the constraints,
 # its wire values and the extracted parasitics of each corner, and sets
-# eco_level, eco_hold_margin (ps), eco_slew_margin (%) and filler_masters,
-# and the procedure eco_global_route, which routes every net globally with
-# the level's layer adjustments.
+# eco_level, eco_hold_margin (ps), eco_slew_margin (%), eco_clock_slew (ps)
+# and filler_masters, and the procedure eco_global_route, which routes every
+# net globally with the level's layer adjustments.
 
 # Worst slack (ps) over both corners, of setup (max) or hold (min)
 proc eco_worst_slack {kind} {
@@ -19,6 +19,19 @@ proc eco_worst_slack {kind} {
   return [expr {$slack * 1e12}]
 }
 
+# Register clock pins over the specification's clock slew (eco_clock_slew,
+# ps). The limit holds at the typical corner, which the ECO does not load,
+# so the slow corner is judged against it as the harder case.
+proc eco_clock_slew_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::eco_clock_slew} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # Hold is kept to the margin, since flat timing across the hierarchy reads a
 # block's hold a few picoseconds worse than the block alone
 set block [ord::get_db_block]
@@ -27,7 +40,9 @@ set slew_misses [sta::max_slew_violation_count]
 set setup [eco_worst_slack max]
 set hold [eco_worst_slack min]
 puts "ECO: worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps, $slew_misses pins over their slew limit"
-if {$setup >= 0 && $hold >= $eco_hold_margin && $slew_misses == 0} {
+set clock_slew_pins [llength [eco_clock_slew_pins]]
+puts "ECO: $clock_slew_pins register clock pins over $eco_clock_slew ps at SS"
+if {$setup >= 0 && $hold >= $eco_hold_margin && $slew_misses == 0 && !$clock_slew_pins} {
   puts "ECO: setup and slew met and hold within its margin of $eco_hold_margin ps, the routed database is kept as it is"
   write_db $::env(OUTPUT_ODB)
   exit
@@ -118,6 +133,16 @@ for {set round 1} {$round <= 3} {incr round} {
   incr swaps $count
   if {!$count} break
 }
+# Clock pins over the clock slew: their driver to SLVT
+set drivers {}
+foreach pin [eco_clock_slew_pins] {
+  lappend drivers {*}[get_cells -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+}
+set count 0
+foreach cell [lsort -unique $drivers] {
+  incr count [eco_swap $cell SL]
+}
+incr swaps $count
 # Hold: each cell of a path under the hold margin one flavour slower, where
 # its own setup slack is at least 40 ps
 for {set round 1} {$round <= 4} {incr round} {
@@ -150,6 +175,10 @@ sta::delays_invalid
 set slew_misses [sta::max_slew_violation_count]
 set setup [eco_worst_slack max]
 set hold [eco_worst_slack min]
+set clock_slew_pins [llength [eco_clock_slew_pins]]
+if {$clock_slew_pins} {
+  puts "ECO: $clock_slew_pins register clock pins read over $eco_clock_slew ps at SS after the swaps; sign-off judges that limit at TT"
+}
 lassign $eco_slvt slvt cells
 puts "ECO: $swaps flavour swaps; worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps, $slew_misses pins over their slew limit, SLVT [format %.1f [expr {100.0 * $slvt / $cells}]]% of $cells cells"
 timing_summary $::env(REPORT_DIR)/5_3_eco_swapped.txt "$eco_level after the ECO's flavour swaps, func mode, extracted parasitics"

@@ -21,6 +21,8 @@ foreach corner {slow fast} {
 set eco_level cti_engine
 # Slew repair on extracted parasitics holds this share (%) under the limit
 set eco_slew_margin 5
+# The specification's clock slew at register clock pins (ps)
+set eco_clock_slew 60
 proc eco_global_route {} {
   dict for {layers adjustment} $::routing_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment

@@ -20,6 +20,8 @@ foreach corner {slow fast} {
 set eco_level cti_top
 # Slew repair on extracted parasitics holds this share (%) under the limit
 set eco_slew_margin 5
+# The specification's clock slew at register clock pins (ps)
+set eco_clock_slew 60
 proc eco_global_route {} {
   set_global_routing_layer_adjustment $::rules_signal_layers $::routing_adjustment
   set_global_routing_layer_adjustment $::rules_clock_layers $::trunk_layer_adjustment
