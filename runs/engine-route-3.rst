@@ -90,3 +90,29 @@ With that change (same repair, 333 new or resized cells), the first pass again l
     [ERROR DRT-1231] Pin u_bounds/u_ceiling/fine_1\[1\]$_SDFF_PP1_/D does not have access point
 
 The marker report after the second pass (387 metal spacing, 313 shorts, 295 end-of-line keep-outs, 79 cut spacing, 68 end-of-line spacing, 47 rechecks, 7 cut shorts) is spread over the die, 356 of the markers against a supply rail or strap, none gathered at one place. The third pass stopped with DRT-1231 on the same flop pin as before, and the route was repeated with that net released. The repeated route fell from 10,484 markers to 2,391 in two passes and then stalled at 1,205 after its ninth pass (1,292, 1,218, 1,210, 1,205, 1,205), and was stopped. Its marker report is much like that of the first attempt (388 metal spacing, 321 shorts, 295 end-of-line keep-outs). The densest 10 x 10 um bin, at x 60 to 70 um and y 20 to 30 um, holds 159 markers on M2 to M4, on the supply nets, nets of ``u_bank_0`` and of ``u_ingress`` and an ``u_ingress`` clock leaf; the next bins lie at x 40 to 50 um, y 0 to 20 um. Both lie in the south-west, between the east edge of the memory ``u_bank_0`` (x 33.8 um) and the west edge of ``u_offsets`` (x 83.6 um). Why the router cannot clear them there has not been found yet; the place of the ECO's new cells against the memories' pins is the first thing to look at. No final database of this route has been written, and the engine has not been judged by sign-off again.
+
+ECO by threshold flavour swaps (commits ba79441 and 4633608)
+-------------------------------------------------------------
+
+The ECO now first swaps cells to another threshold flavour of the same cell, whose outline and pins are the same, so that no cell moves and no wire changes: every cell of a path under 10 ps of setup slack and the driver of every pin over its slew limit to SLVT, the driver of every register clock pin over 60 ps at SS to SLVT, and every cell of a path under the 5 ps hold margin one flavour slower where its own setup slack is at least 40 ps. New cells are added only for what the swaps leave. On this routed database (12 cores):
+
+::
+
+    ECO: worst setup slack -38.2 ps, worst hold slack -5.4 ps, 63 pins over their slew limit
+    ECO: 5 register clock pins over 60 ps at SS
+    ECO: 5 register clock pins read over 60 ps at SS after the swaps; sign-off judges that limit at TT
+    ECO: 197 flavour swaps; worst setup slack 5.2 ps, worst hold slack 2.0 ps, 0 pins over their slew limit, SLVT 18.5% of 41225 cells
+    ECO: hold is met but 3.0 ps short of its margin; no cell is added for that, since the routed database's wires stay as they are only without new cells
+    ECO: the swaps meet setup, hold and slew; no cell moves and no wire changes
+
+The final stage's report on parasitics extracted again from the swapped database (``build/cti_engine/reports/6_final_timing.txt``):
+
+::
+
+    cti_engine final, func mode, extracted parasitics
+    slow  setup WNS      5.2 ps  TNS        0.0 ps  hold WNS      7.9 ps  TNS        0.0 ps
+    fast  setup WNS    232.3 ps  TNS        0.0 ps  hold WNS      2.0 ps  TNS        0.0 ps
+
+Hold at FF stays 3.0 ps short of the ECO's own 5 ps margin, which was set for flat timing across the hierarchy; the shortest paths are input ports through two R-flavour buffers, which no swap slows further. The clock-pin swap was added after engine-signoff-2 read 60.7 ps of clock slew at TT on five pins of one ``u_packer/u_lines`` leaf; the leaf buffer's swap took those pins from 63.6 to 61.9 ps at SS in a trial session. The engine's timing views written from this database were byte for byte those written before the clock-pin swap, so the top's clock tree did not have to be built again.
+
+The ECO's earlier form, repair with new cells and a route of the changed nets, is kept for what swaps cannot mend, and stalled on this database as told above; its cause has not been found.

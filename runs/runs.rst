@@ -267,3 +267,23 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 router markers after 14 passes; ECO route stopped at 3,908; with new cells on the supply nets 1,196 after the second pass, stalled at 1,205 after the ninth (stopped)
      - 1,800 hold buffers after the tree, 140 at global route
      - 9470bd5, ebc227f
+   * - `engine-route-3 <engine-route-3.rst>`_ (flavour-swap ECO)
+     - engine
+     - ECO by threshold flavour swaps, final views, GDS
+     - +5.2 (extracted)
+     - 0
+     - +2.0 (FF)
+     - 0
+     - no wire changed
+     - 197 swaps, SLVT 18.5%
+     - ba79441, 4633608
+   * - `engine-signoff-2 <engine-signoff-2.rst>`_
+     - engine
+     - full sign-off (FAIL: clock slew, VSS drop, stale pending rows)
+     - +10.2
+     - 0
+     - +3.6
+     - 0
+     - 0 DRC, LVS pass
+     - 5,659 um2 of cells, 80.4 mW
+     - ba79441
