@@ -48,7 +48,7 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten pass on t
      - medium
      - With synchronous resets, a register behind a clock gate whose enable is low in reset keeps a stale valid bit from its power-up state, and the first instance after reset gets a wrong box.
      - The clock-gate enable is forced high while the reset is active.
-     - Four-state reset simulation (Icarus) passes on the engine RTL and netlist and the top RTL and netlists. ``+test=core_reset``: the first instance after a core reset, failing as for DR1. Sign-off gate simulation from random and all-ones starts: not run yet
+     - Four-state reset simulation (Icarus) passes on the engine RTL and netlist and the top RTL and netlists. ``+test=core_reset``: the first instance after a core reset, failing as for DR1. Sign-off's gate-level simulation of the routed engine's final netlist passes (run engine-signoff-3); of the top's: not run yet
    * - DR8
      - medium
      - The egress arbiter spends a credit at the grant, several cycles before the far engine reads its bank. The credit loop is then about 14 cycles plus the L2 port's return, not 8, and with a window sized for 8 the widest clusters take about 27 cycles.
@@ -63,12 +63,12 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten pass on t
      - medium
      - The engines draw about 1.8 W/mm2. A reference case with 16 um bumps 50 um apart read 1.3% at 1.6 W/mm2, so the top's first share of 1.5% had no margin, while the engine's 0.5% was generous.
      - The 2% per rail is split 0.3% in the engine and 1.7% at the top, and the M8 and M9 straps are sized for 2 W/mm2 over the engine rows.
-     - Run engine-signoff-1: sign-off's static drop in the routed engine, fed over its M6 pins, is within 0.3% on VDD and 0.380% on VSS at a memory clock buffer, over the share. Run engine-grid-1: the drop lay in the rails between M5 straps; with M5 every 1.08 um in place of 2.16 um the placed engine's estimate fell from 2.64 to 1.46 mV (an estimate), but that grid did not route (run engine-route-2); the grid keeps 2.16 um and the clock tree's buffers and gates stand on the M5 straps, not yet judged by sign-off. The top has not been analysed
+     - Run engine-signoff-1: sign-off's static drop in the routed engine, fed over its M6 pins, is within 0.3% on VDD and 0.380% on VSS at a memory clock buffer, over the share. Run engine-grid-1: the drop lay in the rails between M5 straps; with M5 every 1.08 um in place of 2.16 um the placed engine's estimate fell from 2.64 to 1.46 mV (an estimate), but that grid did not route (run engine-route-2); the grid keeps 2.16 um and the clock tree's buffers and gates stand on the M5 straps. Runs engine-signoff-2 and engine-signoff-3 on that route: VSS 0.381%, still over the share, at two memory clock buffers at the east end of their rows against the memory u_staging_1, past the rail's last via stack. The top has not been analysed
    * - DR11
      - medium
      - Every SRAM input needs 50 ps of hold at every corner. About 1,600 inputs per engine at five buffers each is about 8,000 cells, a third over the cell estimate.
      - The macros' clock pins are connected to the register tree after clock-tree synthesis, and the remaining hold buffers are carried in the cell count.
-     - Run engine-cts-1: with the memories' clock pins on the register tree, hold repair needs 1,795 buffers (12 of them on memory inputs, 1,152 on the ingress ports) and leaves +6.9 ps at SS and +3.1 ps at FF with placement parasitics. A first run that gave each memory its own buffer needed 6,780. Run engine-route-3 (clock-tree cells on the M5 straps): 1,800 hold buffers after the tree and 140 at global route, hold +3.8 ps at FF on global-route parasitics and -5.4 ps at SS on the routed engine's extracted parasitics, before an ECO that did not finish
+     - Run engine-cts-1: with the memories' clock pins on the register tree, hold repair needs 1,795 buffers (12 of them on memory inputs, 1,152 on the ingress ports) and leaves +6.9 ps at SS and +3.1 ps at FF with placement parasitics. A first run that gave each memory its own buffer needed 6,780. Run engine-route-3 (clock-tree cells on the M5 straps): 1,800 hold buffers after the tree and 140 at global route, hold +3.8 ps at FF on global-route parasitics and -5.4 ps at SS on the routed engine's extracted parasitics; after the ECO's flavour swaps, with no cell added, sign-off's hold slack is +4.6 ps (run engine-signoff-3)
    * - DR12
      - medium
      - With six engines, two rows of three 176 um engines are 562 um wide, so a 2:1 die is 281 um tall, less than the two rows alone.
@@ -78,7 +78,7 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten pass on t
      - medium
      - Template memories turned R90 have north-south M4 supply stripes, parallel to the M5 straps, so M5 cannot reach them, and their signal pins become small M4 squares along one edge.
      - Superseded by DR15. No macro is rotated, every macro's M4 stripes run east-west, and the engine's M5 straps cross them.
-     - ``check_power_grid`` passes on both nets of the placed engine (run engine-place-4). The engine's first detailed route reached no router marker, pin access to the memories included (run engine-route-1), but its database was lost at the filler step. Run engine-route-3: the engine routed again to no router marker after fourteen passes, pin access to every memory included. Sign-off grid, macro and routing checks on that route: not run yet
+     - ``check_power_grid`` passes on both nets of the placed engine (run engine-place-4). The engine's first detailed route reached no router marker, pin access to the memories included (run engine-route-1), but its database was lost at the filler step. Run engine-route-3: the engine routed again to no router marker after fourteen passes, pin access to every memory included. Sign-off's grid, macro and routing checks pass on that route after its ECO (run engine-signoff-3)
    * - DR14
      - medium
      - A ring write is in mid-handshake when ``rst_n`` falls. The core's acknowledge is cleared while the ring's request stays up, so either the old write lands in the freshly cleared table or the ring waits forever.

@@ -287,3 +287,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 DRC, LVS pass
      - 5,659 um2 of cells, 80.4 mW
      - ba79441
+   * - `engine-signoff-3 <engine-signoff-3.rst>`_
+     - engine
+     - full sign-off (OPEN: VSS drop; record row)
+     - +10.2
+     - 0
+     - +4.6
+     - 0
+     - 0 DRC, LVS pass
+     - 5,659 um2 of cells, 80.4 mW
+     - 4633608

@@ -4,14 +4,14 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top after placement: eight engines in two mirrored rows around the spine (run top-place-2)](runs/layout.png)
 
-The design is not signed off. Both levels have clock trees and global routes without overflow. The engine's first full sign-off run (engine-signoff-1) passed routing, DRC, LVS, power and most timing checks, and failed setup (-4.2 ps), hold (-6.0 ps), slew, VSS drop (0.380%) and the gate-level simulation, each in `signoff/pending`. The engine was then routed again with the clock tree's buffers and gates centred on the M5 straps (engine-route-3): no router marker after fourteen passes, but setup -38.2 ps and hold -5.4 ps on its extracted parasitics and 63 pins over the slew limit. Its ECO round repaired these on its own estimate, and the route of the changed cells then stalled near 3,900 markers, and at 1,205 once the new cells were joined to the supply nets before the route, so the engine has no final database of this route yet and has not been judged by sign-off again. The top routed to no marker in a trial on the engine's clock-tree views once its hold repair used the kit's delay cells (top-route-trial-2); its route of record waits for the engine's final views. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine routed to no router marker (engine-route-3), and an ECO that swaps cells between threshold flavours, so that no cell moves and no wire changes, met setup, hold, slew and clock slew on it (197 swaps). Its sign-off run (engine-signoff-3) passed every check but one: the VSS drop, 0.381% against the engine's 0.3% share, at two memory clock buffers at the end of their rows; the record row waits for a passing run. The top was routed in detail to no router marker on the engine's final views (top-route-1); its ECO, GDS and sign-off follow. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine -4.2 ps at sign-off on 5 endpoints (routed, no ECO); engine -38.2 ps on the extracted parasitics of engine-route-3, before an ECO that did not finish; top -45.8 ps on the extracted parasitics of its trial route (engine's tree views, before ECO); top +6.7 ps at global route against the engine's clock-tree views, and -17.4 ps on the `ingress_ready` output after the tree was rebuilt with delay cells for hold (estimates) | engine-signoff-1, engine-route-3, top-grt-1, top-grt-2, top-route-trial-2 |
-| Hold | SS and FF | sign-off timing | engine -6.0 ps at SS and -0.4 ps at FF at sign-off on one scan input (1,795 hold buffers after the tree); engine -5.4 ps at SS on the extracted parasitics of engine-route-3 (1,800 hold buffers after the tree, 140 at global route), before an ECO that did not finish; top +10.0 ps at FF at global route, with 1,228 delay cells for hold after the tree (3,527 buffers before them) (estimates), and -16.7 ps at FF on the extracted parasitics of its trial route, before ECO | engine-cts-1, engine-signoff-1, engine-route-3, top-grt-1, top-grt-2, top-route-trial-2 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +10.2 ps at sign-off (engine-route-3 after its flavour-swap ECO; -38.2 ps on its extracted parasitics before the ECO); top -45.8 ps on the extracted parasitics of its trial route (engine's tree views, before ECO); top +6.7 ps at global route against the engine's clock-tree views, and -17.4 ps on the `ingress_ready` output after the tree was rebuilt with delay cells for hold (estimates) | engine-signoff-3, engine-route-3, top-grt-1, top-grt-2, top-route-trial-2 |
+| Hold | SS and FF | sign-off timing | engine +4.6 ps at sign-off over every mode and corner (1,800 hold buffers after the tree, 140 at global route; -5.4 ps on the extracted parasitics of engine-route-3 before its ECO); top +10.0 ps at FF at global route, with 1,228 delay cells for hold after the tree (3,527 buffers before them) (estimates), and -16.7 ps at FF on the extracted parasitics of its trial route, before ECO | engine-cts-1, engine-signoff-3, engine-route-3, top-grt-1, top-grt-2, top-route-trial-2 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | not measured yet | |
 | Ingress input delay | 380 ps | sign-off timing | not measured yet | |
@@ -20,18 +20,18 @@ The design is not signed off. Both levels have clock trees and global routes wit
 | Ingress ports to engine buffer | at most 6 cycles | RTL assertions, testbench | `c + 3` for column `c`, at most 6 | bench-1 |
 | Output-bank read to egress ports | at most 8 cycles | RTL assertions, testbench | `6 - c` for column `c`, at most 6 | bench-1 |
 | Arena pointer update | one cycle on registered requests | testbench (back-to-back grants) | one cycle, `+test=back_to_back` passes | bench-1 |
-| Clock skew, flat over both levels | at most 100 ps | own flat timing script | engine alone 70.5 ps at sign-off; flat not measured yet (needs the routed top) | engine-signoff-1 |
+| Clock skew, flat over both levels | at most 100 ps | own flat timing script | engine alone 63.7 ps at SS, from sign-off's clock arrivals at its 7,203 register clock pins; flat not measured yet (needs the routed top) | engine-signoff-3 |
 | SLVT share | at most 35% of cells at each level | own script | engine 22.5%, top 19.6% | engine-place-4, own check on a trial top placement |
 | Engine starting utilization | 52% | sign-off placement, floorplan check | 52.00% at floorplan, 52.48% after placement | engine-place-4 |
 | Channels between engines | at most 12 um | floorplan check, own channel check | 11.880 um | top-place-3 |
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
-| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine VSS 0.380% at a memory clock buffer, over its share, VDD within it, fed over its M6 pins, ; M5 every 1.08 um halved the placed engine's estimate (2.64 to 1.46 mV, estimate) but did not route, and the clock tree's cells now stand on the M5 straps, not yet judged by sign-off. Top: not measured yet | engine-signoff-1, engine-grid-1, engine-route-2 |
+| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine VSS 0.381% (2.67 mV), over its share, VDD within it, fed over its M6 pins: the drop peaks at two memory clock buffers at the east end of their rows against the memory `u_staging_1`, past the rail's last via stack, and was the same before and after the tree's cells were centred on the M5 straps. Top: not measured yet | engine-signoff-2, engine-signoff-3 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
 | Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Trunk layers not judged until routing | engine-place-3, top-place-1 |
 | Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (placed netlists) | scan-shift-1 |
 | Size | about 24,000 cells per engine and 14,000 at the top (estimate) | sign-off placement | engine 33,363 placed, top 29,047 placed without engines | engine-place-4, top-place-1 |
 
-The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-1) and not yet on the top, and each item that fails or has not run stands in `signoff/pending`.
+The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-3) and not yet on the top, and each item that fails or has not run stands in `signoff/pending`.
 
 The derivation of the sizes and margins is in [doc/plan.rst](doc/plan.rst), the port-level contract in [doc/interface.rst](doc/interface.rst), and the review findings with their covering tests in [doc/design_review.rst](doc/design_review.rst).
 
