@@ -3,9 +3,11 @@
 source flow/common/kit.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
+source flow/top/names.tcl
 require_env {PLATFORM_DIR INPUT_ODB INPUT_SPEF OUTPUT_ODB SDC_FILE ENGINE_LIB_SS ENGINE_LIB_FF REPORT_DIR}
 
 read_db $::env(INPUT_ODB)
+escape_stray_dividers [ord::get_db_block]
 read_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

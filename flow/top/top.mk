@@ -104,15 +104,15 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call content_stamp,top_grt,fl
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call content_stamp,top_route,flow/top/route.tcl $(TOP_BACK_COMMON))
 	$(call run_stage,$(TOP_BUILD)/logs/5_2_route.log,flow/top/route.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS))
 
-$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(call content_stamp,top_route_extract,flow/top/extract.tcl $(TOP_BACK_COMMON))
+$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(call content_stamp,top_route_extract,flow/top/extract.tcl flow/top/names.tcl $(TOP_BACK_COMMON))
 	$(call run_stage,$(TOP_BUILD)/logs/5_2_route_extract.log,flow/top/extract.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_SPEF=$@ STAGE=5_2_route,$(TOP_CPUS))
 
 # The ECO stage always runs on the routed database; it keeps the database
 # unchanged when nothing fails
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(call content_stamp,top_eco,flow/top/eco.tcl flow/common/eco.tcl $(TOP_BACK_COMMON))
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(call content_stamp,top_eco,flow/top/eco.tcl flow/top/names.tcl flow/common/eco.tcl $(TOP_BACK_COMMON))
 	$(call run_stage,$(TOP_BUILD)/logs/5_3_eco.log,flow/top/eco.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< INPUT_SPEF=$(TOP_BUILD)/5_2_route.spef OUTPUT_ODB=$@,$(TOP_CPUS))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_3_eco.odb $(call content_stamp,top_final,flow/top/final.tcl $(TOP_BACK_COMMON))
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_3_eco.odb $(call content_stamp,top_final,flow/top/final.tcl flow/top/names.tcl $(TOP_BACK_COMMON))
 	$(call run_stage,$(TOP_BUILD)/logs/6_final.log,flow/top/final.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_DIR=$(TOP_BUILD),$(TOP_CPUS))
 
 # GDS: the DEF with the kit's cells and the engine's layout merged in as
