@@ -287,6 +287,16 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 DRC, LVS pass
      - 5,659 um2 of cells, 80.4 mW
      - ba79441
+   * - `top-route-1 <top-route-1.rst>`_
+     - top
+     - detailed route on the engine's final views
+     - -34.0 (extracted); -108.4 at global route
+     - -82.6
+     - +2.3 (FF)
+     - 0
+     - 0 router markers after 8 passes
+     - 1,616 hold cells after the tree, 37 at global route; 1,293,999 um of wire
+     - 4633608, 4d17b2b
    * - `engine-signoff-3 <engine-signoff-3.rst>`_
      - engine
      - full sign-off (OPEN: VSS drop; record row)

@@ -1,0 +1,58 @@
+top-route-1: the top's route of record on the engine's final views
+==================================================================
+
+``make top-route`` (eight cores, ``STAGE_THREADS=8``) on commit 4633608, with the engine's views written from its final database (engine-route-3 after its flavour-swap ECO). The engine's LEF changed against the clock-tree views, so the top was built again from synthesis; synthesis, floorplan, grid and placement took 15 minutes, the clock tree 4, global route 10 and detailed route 58.
+
+Clock tree and global route
+---------------------------
+
+Hold repair after the tree inserted 1,616 delay cells and buffers, and global route 37 more. Global route had no overflow:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2326455        632439           27.18%             0 /  0 /  0
+    M3             2903815        285794            9.84%             0 /  0 /  0
+    M4             2217647        563124           25.39%             0 /  0 /  0
+    M5             2146562        442150           20.60%             0 /  0 /  0
+    M6             1769074        321793           18.19%             0 /  0 /  0
+    M7             1271849          5094            0.40%             0 /  0 /  0
+    Total         12635402       2250394           17.81%             0 /  0 /  0
+
+On global-route parasitics (``build/cti_top/reports/5_1_grt_timing.txt``):
+
+::
+
+    cti_top 5_1_grt, func mode, global-route parasitics
+    slow  setup WNS   -108.4 ps  TNS     -193.1 ps  hold WNS     28.5 ps  TNS        0.0 ps
+    fast  setup WNS     95.7 ps  TNS        0.0 ps  hold WNS     10.0 ps  TNS        0.0 ps
+
+The worst path runs from the port ``ingress_valid`` (380 ps after its reference register's clock, which arrives at 562 ps) through ``u_distributor`` and two wire buffers to the enable of ``clone_1_u_distributor/u_payload_gate/u_cell``, a copy of the distributor's payload clock gate that the tree builder made to split its 1,028 registers. The copy's clock pin is reached at 344 ps through ``clock_large_gate_0``, 120 ps before the original ingress-stage gates behind their delay chains (466 ps), and its setup time is 62 ps. Repair after the tree had taken this path from -221.9 to -98.5 ps.
+
+Detailed route
+--------------
+
+The router reached no marker in eight passes:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 20900.
+    [INFO DRT-0199]   Number of violations = 3731.
+    [INFO DRT-0199]   Number of violations = 2929.
+    [INFO DRT-0199]   Number of violations = 134.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1293999 um.
+    Total number of vias = 444735.
+    [INFO DRT-0267] cpu time = 06:15:53, elapsed time = 00:57:41, memory = 7568.11 (MB), peak = 8998.51 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+Extraction of the routed top first failed: the SPEF named the gate copies with a bare divider (``clone_1_u_distributor/u_payload_gate/u_cell``), which the reader took for a path through a module instance (STA-1648, STA-1650), and the stage stopped on those warnings. The divider in such names is now escaped before extraction (commit 4d17b2b). On the extracted parasitics (``build/cti_top/reports/5_2_route_timing.txt``), setup came out 74 ps better than at global route:
+
+::
+
+    cti_top 5_2_route, func mode, extracted parasitics
+    slow  setup WNS    -34.0 ps  TNS      -82.6 ps  hold WNS     24.7 ps  TNS        0.0 ps
+    fast  setup WNS    164.6 ps  TNS        0.0 ps  hold WNS      2.3 ps  TNS        0.0 ps
+
+The worst setup path now ends at the engine ``u_engine_0``, from ``g_column[0].u_ingress_stage/out_engine[1]``. 251 pins exceed the 320 ps slew limit, the worst 481 ps at the D pins of ``g_column[0].u_egress_stage/out_data`` registers.
