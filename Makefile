@@ -24,8 +24,8 @@ ENGINE_FINAL_VIEWS := ENGINE_ABSTRACT_SOURCE=build/cti_engine/final.odb
 
 .PHONY: signoff handoff
 signoff:
-	$(MAKE) $(ENGINE_FINAL_VIEWS) engine-gds engine-abstract
-	$(MAKE) $(ENGINE_FINAL_VIEWS) top-gds top-rules
+	$(MAKE) $(ENGINE_FINAL_VIEWS) engine-synth engine-gds engine-abstract
+	$(MAKE) $(ENGINE_FINAL_VIEWS) top-synth top-gds top-rules
 	status=0; \
 	signoff run signoff/cti_engine.toml -j $(SIGNOFF_CORES) --out build/signoff/cti_engine || status=1; \
 	signoff run signoff/cti_top.toml -j $(SIGNOFF_CORES) --out build/signoff/cti_top || status=1; \
