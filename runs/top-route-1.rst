@@ -56,3 +56,33 @@ Extraction of the routed top first failed: the SPEF named the gate copies with a
     fast  setup WNS    164.6 ps  TNS        0.0 ps  hold WNS      2.3 ps  TNS        0.0 ps
 
 The worst setup path now ends at the engine ``u_engine_0``, from ``g_column[0].u_ingress_stage/out_engine[1]``. 251 pins exceed the 320 ps slew limit, the worst 481 ps at the D pins of ``g_column[0].u_egress_stage/out_data`` registers.
+
+ECO
+---
+
+The ECO (commit 4d17b2b, 14 cores) swapped 138 cells between threshold flavours, which left setup at -18.0 ps on one endpoint and 154 pins over the slew limit, and then repaired slew with 158 buffers in 139 nets; setup repair found nothing to do on its one endpoint. The route of the 296 changed nets reached no marker in five passes and 25 minutes:
+
+::
+
+    ECO: worst setup slack -34.0 ps, worst hold slack 2.3 ps, 251 pins over their slew limit
+    ECO: 138 flavour swaps; worst setup slack -18.0 ps, worst hold slack 5.2 ps, 154 pins over their slew limit, SLVT 10.9% of 51456 cells
+    [INFO RSZ-0038] Inserted 158 buffers in 139 nets.
+    [WARNING RSZ-0075] makeBufferedNet failed for driver u_distributor/_1036_/Y
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0033] No hold violations found.
+    ECO: 158 new or resized cells, 296 nets routed again
+    [INFO DRT-0199]   Number of violations = 7508.
+    [INFO DRT-0199]   Number of violations = 153.
+    [INFO DRT-0199]   Number of violations = 111.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+On parasitics extracted again from the final database (``build/cti_top/reports/6_final_timing.txt``):
+
+::
+
+    cti_top final, func mode, extracted parasitics
+    slow  setup WNS    -29.8 ps  TNS      -29.8 ps  hold WNS     24.9 ps  TNS        0.0 ps
+    fast  setup WNS    170.5 ps  TNS        0.0 ps  hold WNS      5.0 ps  TNS        0.0 ps
+
+The one failing endpoint is the enable of the gate copy ``clone_1_u_distributor/u_payload_gate/u_cell`` from ``ingress_valid``, as at global route: the port's 380 ps count from a register clocked at 570 ps, while the copy's clock pin is reached at 369 ps, so the enable logic (an AND3, an inverter, a NAND2 and two wire buffers to the copy's place, 283 ps) has about 200 ps less than a register behind the gate would have. The rerouted slew buffers cost 11.8 ps on this path against the swaps' estimate. Four pins remain over the slew limit, the worst 359.9 ps at ``g_column[0].u_egress_stage/out_data[38]``. SLVT is 20.4% of the engine's cells and 16.1% of the top's (own check on both final databases).
