@@ -4,14 +4,14 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top after placement: eight engines in two mirrored rows around the spine (run top-place-2)](runs/layout.png)
 
-The design is not signed off. The engine routed to no router marker (engine-route-3), and an ECO that swaps cells between threshold flavours, so that no cell moves and no wire changes, met setup, hold, slew and clock slew on it (197 swaps). Its sign-off run (engine-signoff-3) passed every check but one: the VSS drop, 0.381% against the engine's 0.3% share, at two memory clock buffers at the end of their rows; the record row waits for a passing run. The top was routed in detail to no router marker on the engine's final views (top-route-1); its ECO, GDS and sign-off follow. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine routed to no router marker (engine-route-3), and an ECO that swaps cells between threshold flavours, so that no cell moves and no wire changes, met setup, hold, slew and clock slew on it (197 swaps). Its sign-off run (engine-signoff-3) passed every check but one: the VSS drop, 0.381% against the engine's 0.3% share, at two memory clock buffers at the end of their rows; the record row waits for a passing run. The top was routed in detail to no router marker on the engine's final views (top-route-1), and its ECO (138 flavour swaps and 158 slew buffers) routed clean as well; on its final parasitics it misses setup by 29.8 ps at one clock-gate enable driven from the `ingress_valid` port, and four pins stay over the slew limit. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +10.2 ps at sign-off (engine-route-3 after its flavour-swap ECO; -38.2 ps on its extracted parasitics before the ECO); top -45.8 ps on the extracted parasitics of its trial route (engine's tree views, before ECO); top +6.7 ps at global route against the engine's clock-tree views, and -17.4 ps on the `ingress_ready` output after the tree was rebuilt with delay cells for hold (estimates) | engine-signoff-3, engine-route-3, top-grt-1, top-grt-2, top-route-trial-2 |
-| Hold | SS and FF | sign-off timing | engine +4.6 ps at sign-off over every mode and corner (1,800 hold buffers after the tree, 140 at global route; -5.4 ps on the extracted parasitics of engine-route-3 before its ECO); top +10.0 ps at FF at global route, with 1,228 delay cells for hold after the tree (3,527 buffers before them) (estimates), and -16.7 ps at FF on the extracted parasitics of its trial route, before ECO | engine-cts-1, engine-signoff-3, engine-route-3, top-grt-1, top-grt-2, top-route-trial-2 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +10.2 ps at sign-off (engine-route-3 after its flavour-swap ECO; -38.2 ps on its extracted parasitics before the ECO); top -29.8 ps on one endpoint in the flow's final report on extracted parasitics (top-route-1 after its ECO; -108.4 ps at global route, -34.0 ps after detailed route) | engine-signoff-3, engine-route-3, top-route-1 |
+| Hold | SS and FF | sign-off timing | engine +4.6 ps at sign-off over every mode and corner (1,800 hold buffers after the tree, 140 at global route; -5.4 ps on the extracted parasitics of engine-route-3 before its ECO); top +5.0 ps at FF in the flow's final report on extracted parasitics (1,616 delay cells and buffers for hold after the tree, 37 at global route) | engine-cts-1, engine-signoff-3, engine-route-3, top-route-1 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | not measured yet | |
 | Ingress input delay | 380 ps | sign-off timing | not measured yet | |
@@ -21,7 +21,7 @@ The design is not signed off. The engine routed to no router marker (engine-rout
 | Output-bank read to egress ports | at most 8 cycles | RTL assertions, testbench | `6 - c` for column `c`, at most 6 | bench-1 |
 | Arena pointer update | one cycle on registered requests | testbench (back-to-back grants) | one cycle, `+test=back_to_back` passes | bench-1 |
 | Clock skew, flat over both levels | at most 100 ps | own flat timing script | engine alone 63.7 ps at SS, from sign-off's clock arrivals at its 7,203 register clock pins; flat not measured yet (needs the routed top) | engine-signoff-3 |
-| SLVT share | at most 35% of cells at each level | own script | engine 22.5%, top 19.6% | engine-place-4, own check on a trial top placement |
+| SLVT share | at most 35% of cells at each level | own script | engine 20.4%, top 16.1% on the final databases | own check on engine-route-3 and top-route-1 after their ECOs |
 | Engine starting utilization | 52% | sign-off placement, floorplan check | 52.00% at floorplan, 52.48% after placement | engine-place-4 |
 | Channels between engines | at most 12 um | floorplan check, own channel check | 11.880 um | top-place-3 |
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
