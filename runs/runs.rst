@@ -297,6 +297,16 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 router markers after 8 passes
      - 1,616 hold cells after the tree, 37 at global route; 1,293,999 um of wire
      - 4633608, 4d17b2b
+   * - `scan-shift-2 <scan-shift-2.rst>`_
+     - both
+     - scan flush of the routed netlists, SLVT share, top rules report
+     -
+     -
+     -
+     -
+     - rules report: 3,182 trunk shapes off M6-M7
+     - SLVT 20.4% engine, 16.1% top
+     - 4d17b2b
    * - `engine-signoff-3 <engine-signoff-3.rst>`_
      - engine
      - full sign-off (OPEN: VSS drop; record row)

@@ -85,4 +85,4 @@ On parasitics extracted again from the final database (``build/cti_top/reports/6
     slow  setup WNS    -29.8 ps  TNS      -29.8 ps  hold WNS     24.9 ps  TNS        0.0 ps
     fast  setup WNS    170.5 ps  TNS        0.0 ps  hold WNS      5.0 ps  TNS        0.0 ps
 
-The one failing endpoint is the enable of the gate copy ``clone_1_u_distributor/u_payload_gate/u_cell`` from ``ingress_valid``, as at global route: the port's 380 ps count from a register clocked at 570 ps, while the copy's clock pin is reached at 369 ps, so the enable logic (an AND3, an inverter, a NAND2 and two wire buffers to the copy's place, 283 ps) has about 200 ps less than a register behind the gate would have. The rerouted slew buffers cost 11.8 ps on this path against the swaps' estimate. Four pins remain over the slew limit, the worst 359.9 ps at ``g_column[0].u_egress_stage/out_data[38]``. SLVT is 20.4% of the engine's cells and 16.1% of the top's (own check on both final databases).
+The one failing endpoint is the enable of the gate copy ``clone_1_u_distributor/u_payload_gate/u_cell`` from ``ingress_valid``, as at global route: the port's 380 ps count from a register clocked at 570 ps, while the copy's clock pin is reached at 369 ps, so the enable logic (an AND3, an inverter, a NAND2 and two wire buffers to the copy's place, 283 ps) has about 200 ps less than a register behind the gate would have. Between the swaps' estimate and the final report the path lost 11.8 ps; the path was not compared stage by stage. Four pins remain over the slew limit, the worst 359.9 ps at ``g_column[0].u_egress_stage/out_data[38]``. SLVT is 20.4% of the engine's cells and 16.1% of the top's (own check on both final databases).

@@ -27,11 +27,13 @@ The design is not signed off. The engine routed to no router marker (engine-rout
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
 | Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine VSS 0.381% (2.67 mV), over its share, VDD within it, fed over its M6 pins: the drop peaks at two memory clock buffers at the east end of their rows against the memory `u_staging_1`, past the rail's last via stack, and was the same before and after the tree's cells were centred on the M5 straps. Top: not measured yet | engine-signoff-2, engine-signoff-3 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
-| Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Trunk layers not judged until routing | engine-place-3, top-place-1 |
-| Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (placed netlists) | scan-shift-1 |
+| Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed top: fails on the clock trunk's layers (3,182 shapes off M6-M7, 319 of them longer than 1 um, up to 87 um on M4); reserved M7 tracks and padding hold. Routed engine: not run yet | engine-place-3, top-place-1, scan-shift-2 |
+| Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (routed netlists after their ECOs) | scan-shift-1, scan-shift-2 |
 | Size | about 24,000 cells per engine and 14,000 at the top (estimate) | sign-off placement | engine 33,363 placed, top 29,047 placed without engines | engine-place-4, top-place-1 |
 
 The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-3) and not yet on the top, and each item that fails or has not run stands in `signoff/pending`.
+
+Sign-off cannot judge one thing that the design needs: the top's scan stitching connects the engines' scan inputs, which the RTL ties low, to the top's chains, and sign-off's `[[inserted]]` entry names only ports of the final netlist, so the macro-input items of its `equiv` and `rtl` checks fail on those 32 pins. These stand in `signoff/pending` as `tool:` rows, and the project's scan shift check, which flushes every chain of the routed top through the engines, stands in for them (run scan-shift-2).
 
 The derivation of the sizes and margins is in [doc/plan.rst](doc/plan.rst), the port-level contract in [doc/interface.rst](doc/interface.rst), and the review findings with their covering tests in [doc/design_review.rst](doc/design_review.rst).
 
