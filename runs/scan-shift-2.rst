@@ -33,3 +33,21 @@ and the top's rules report (``make top-rules``), which failed on the clock trunk
     RULES FAIL: 3182 violations
 
 Of the 3,182 shapes, 2,863 are 1 um long or less (pads and jogs where the trunk's vias reach a buffer's pin), and 319 are longer, on M2 to M5; the longest, 87.4 and 73.4 um, belong to ``clock_spine_centre_clk`` on M4 (lengths from a copy of the report that lists every shape).
+
+The engine's rules report (``make engine-rules``) on its final database, run after the above, fails the same way:
+
+::
+
+    Clock trunk on M5-M6
+      clock ports: clk
+      trunk nets: 149, leaf nets: 559
+      routed trunk nets: 149 of 149, vias: 4518
+      trunk wires on another layer: 2307
+    Reserved M7 tracks: 732, every 4 of 2926 from x 0.016 um
+      shapes on or too close to a reserved track: 0
+    Padding of one site each side
+      placed padded cells: 1287
+      cells without a free site beside them: 0
+    RULES FAIL: 2307 violations
+
+2,111 of the shapes are 1 um long or less; 196 are longer, on M2 to M4, the longest 10.9 um of ``clknet_4_9__leaf_clk_regs`` on M4. The report does not yet tell a via's landing pad drawn as a short wire from a trunk run on a lower layer, so the short shapes are counted as violations too.

@@ -27,7 +27,7 @@ The design is not signed off. The engine routed to no router marker (engine-rout
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
 | Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine VSS 0.381% (2.67 mV), over its share, VDD within it, fed over its M6 pins: the drop peaks at two memory clock buffers at the east end of their rows against the memory `u_staging_1`, past the rail's last via stack, and was the same before and after the tree's cells were centred on the M5 straps. Top: not measured yet | engine-signoff-2, engine-signoff-3 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
-| Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed top: fails on the clock trunk's layers (3,182 shapes off M6-M7, 319 of them longer than 1 um, up to 87 um on M4); reserved M7 tracks and padding hold. Routed engine: not run yet | engine-place-3, top-place-1, scan-shift-2 |
+| Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed top: fails on the clock trunk's layers (3,182 shapes off M6-M7, 319 of them longer than 1 um, up to 87 um on M4); reserved M7 tracks and padding hold. Routed engine: fails the same way (2,307 shapes off M5-M6, 196 longer than 1 um, up to 10.9 um on M4) | engine-place-3, top-place-1, scan-shift-2 |
 | Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (routed netlists after their ECOs) | scan-shift-1, scan-shift-2 |
 | Size | about 24,000 cells per engine and 14,000 at the top (estimate) | sign-off placement | engine 33,363 placed, top 29,047 placed without engines | engine-place-4, top-place-1 |
 
