@@ -307,6 +307,26 @@ These are the runs of the flow and the testbench that decided something, with th
      - rules report: 3,182 trunk shapes off M6-M7
      - SLVT 20.4% engine, 16.1% top
      - 4d17b2b
+   * - `top-signoff-1 <top-signoff-1.rst>`_
+     - top
+     - full sign-off, read before its last checks (FAIL: equiv and rtl on the engines' scan inputs, slack, slew, port skew, IR)
+     - -22.9
+     - -22.9
+     - not read
+     - 0
+     - DRC pass, LVS pass
+     - VDD drop 2.89%, VSS 2.46%
+     - 4d17b2b
+   * - `flat-timing-1 <flat-timing-1.rst>`_
+     - both
+     - flat timing and skew on both routed levels
+     - -68.2
+     - -83.4
+     - +5.0 (FF)
+     -
+     -
+     - clock skew 167.4 ps at SS
+     - 4d17b2b
    * - `engine-signoff-3 <engine-signoff-3.rst>`_
      - engine
      - full sign-off (OPEN: VSS drop; record row)
