@@ -4,14 +4,14 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top after placement: eight engines in two mirrored rows around the spine (run top-place-2)](runs/layout.png)
 
-The design is not signed off. The engine routed to no router marker (engine-route-3), and an ECO that swaps cells between threshold flavours, so that no cell moves and no wire changes, met setup, hold, slew and clock slew on it (197 swaps). Its sign-off run (engine-signoff-3) passed every check but one: the VSS drop, 0.381% against the engine's 0.3% share, at two memory clock buffers at the end of their rows; the record row waits for a passing run. The top was routed in detail to no router marker on the engine's final views (top-route-1), and its ECO (138 flavour swaps and 158 slew buffers) routed clean as well; on its final parasitics it misses setup by 29.8 ps at one clock-gate enable driven from the `ingress_valid` port, and four pins stay over the slew limit. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine routed to no router marker (engine-route-3), and an ECO that swaps cells between threshold flavours, so that no cell moves and no wire changes, met setup, hold, slew and clock slew on it (197 swaps). Its sign-off run (engine-signoff-3) passed every check but one: the VSS drop, 0.381% against the engine's 0.3% share, at two memory clock buffers at the end of their rows; the record row waits for a passing run. The top was routed in detail to no router marker on the engine's final views (top-route-1), and its ECO (138 flavour swaps and 158 slew buffers) routed clean as well; its first sign-off run (top-signoff-1) passed DRC, LVS, the gate-level simulation and most timing checks, and failed setup by 22.9 ps at one clock-gate enable driven from the `ingress_valid` port, four slew misses, the skew of three port registers, the IR drop (2.89% on VDD against the top's 1.7%) and, on the engines' rewired scan inputs, the equivalence checks. Flat timing over both levels (flat-timing-1) meets hold and misses setup by 68.2 ps and the clock skew limit (167.4 ps). Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +10.2 ps at sign-off (engine-route-3 after its flavour-swap ECO; -38.2 ps on its extracted parasitics before the ECO); top -29.8 ps on one endpoint in the flow's final report on extracted parasitics (top-route-1 after its ECO; -108.4 ps at global route, -34.0 ps after detailed route) | engine-signoff-3, engine-route-3, top-route-1 |
-| Hold | SS and FF | sign-off timing | engine +4.6 ps at sign-off over every mode and corner (1,800 hold buffers after the tree, 140 at global route; -5.4 ps on the extracted parasitics of engine-route-3 before its ECO); top +5.0 ps at FF in the flow's final report on extracted parasitics (1,616 delay cells and buffers for hold after the tree, 37 at global route) | engine-cts-1, engine-signoff-3, engine-route-3, top-route-1 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +10.2 ps at sign-off (engine-route-3 after its flavour-swap ECO; -38.2 ps on its extracted parasitics before the ECO); top -22.9 ps at sign-off on one endpoint of 29,342 (-29.8 ps in the flow's final report; -108.4 ps at global route, -34.0 ps after detailed route); flat over both levels -68.2 ps | engine-signoff-3, engine-route-3, top-route-1, top-signoff-1, flat-timing-1 |
+| Hold | SS and FF | sign-off timing | engine +4.6 ps at sign-off over every mode and corner (1,800 hold buffers after the tree, 140 at global route; -5.4 ps on the extracted parasitics of engine-route-3 before its ECO); top +5.0 ps at FF in the flow's final report on extracted parasitics (1,616 delay cells and buffers for hold after the tree, 37 at global route), met at sign-off in every mode and corner (top-signoff-1); flat over both levels +11.3 ps at SS and +5.0 ps at FF | engine-cts-1, engine-signoff-3, engine-route-3, top-route-1, top-signoff-1, flat-timing-1 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | not measured yet | |
 | Ingress input delay | 380 ps | sign-off timing | not measured yet | |
@@ -20,18 +20,18 @@ The design is not signed off. The engine routed to no router marker (engine-rout
 | Ingress ports to engine buffer | at most 6 cycles | RTL assertions, testbench | `c + 3` for column `c`, at most 6 | bench-1 |
 | Output-bank read to egress ports | at most 8 cycles | RTL assertions, testbench | `6 - c` for column `c`, at most 6 | bench-1 |
 | Arena pointer update | one cycle on registered requests | testbench (back-to-back grants) | one cycle, `+test=back_to_back` passes | bench-1 |
-| Clock skew, flat over both levels | at most 100 ps | own flat timing script | engine alone 63.7 ps at SS, from sign-off's clock arrivals at its 7,203 register clock pins; flat not measured yet (needs the routed top) | engine-signoff-3 |
+| Clock skew, flat over both levels | at most 100 ps | own flat timing script | engine alone 63.7 ps at SS, from sign-off's clock arrivals at its 7,203 register clock pins; flat over both levels 167.4 ps at SS and 113.3 ps at FF over 65,831 registers, over the limit | engine-signoff-3, flat-timing-1 |
 | SLVT share | at most 35% of cells at each level | own script | engine 20.4%, top 16.1% on the final databases | own check on engine-route-3 and top-route-1 after their ECOs |
 | Engine starting utilization | 52% | sign-off placement, floorplan check | 52.00% at floorplan, 52.48% after placement | engine-place-4 |
 | Channels between engines | at most 12 um | floorplan check, own channel check | 11.880 um | top-place-3 |
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
-| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine VSS 0.381% (2.67 mV), over its share, VDD within it, fed over its M6 pins: the drop peaks at two memory clock buffers at the east end of their rows against the memory `u_staging_1`, past the rail's last via stack, and was the same before and after the tree's cells were centred on the M5 straps. Top: not measured yet | engine-signoff-2, engine-signoff-3 |
+| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine VSS 0.381% (2.67 mV), over its share, VDD within it, fed over its M6 pins: the drop peaks at two memory clock buffers at the east end of their rows against the memory `u_staging_1`, past the rail's last via stack, and was the same before and after the tree's cells were centred on the M5 straps. Top: VDD 2.89% and VSS 2.46%, over its 1.7% share, worst at the engines' supply pins | engine-signoff-2, engine-signoff-3, top-signoff-1 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
 | Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed top: fails on the clock trunk's layers (3,182 shapes off M6-M7, 319 of them longer than 1 um, up to 87 um on M4); reserved M7 tracks and padding hold. Routed engine: fails the same way (2,307 shapes off M5-M6, 196 longer than 1 um, up to 10.9 um on M4) | engine-place-3, top-place-1, scan-shift-2 |
 | Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (routed netlists after their ECOs) | scan-shift-1, scan-shift-2 |
 | Size | about 24,000 cells per engine and 14,000 at the top (estimate) | sign-off placement | engine 33,363 placed, top 29,047 placed without engines | engine-place-4, top-place-1 |
 
-The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-3) and not yet on the top, and each item that fails or has not run stands in `signoff/pending`.
+The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-3) and the top (top-signoff-1), and each item that fails or has not run stands in `signoff/pending`.
 
 Sign-off cannot judge one thing that the design needs: the top's scan stitching connects the engines' scan inputs, which the RTL ties low, to the top's chains, and sign-off's `[[inserted]]` entry names only ports of the final netlist, so the macro-input items of its `equiv` and `rtl` checks fail on those 32 pins. These stand in `signoff/pending` as `tool:` rows, and the project's scan shift check, which flushes every chain of the routed top through the engines, stands in for them (run scan-shift-2).
 
