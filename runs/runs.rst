@@ -309,10 +309,10 @@ These are the runs of the flow and the testbench that decided something, with th
      - 4d17b2b
    * - `top-signoff-1 <top-signoff-1.rst>`_
      - top
-     - full sign-off, read before its last checks (FAIL: equiv and rtl on the engines' scan inputs, slack, slew, port skew, IR)
+     - full sign-off (FAIL: equiv and rtl on the engines' scan inputs, slack, slew, port skew, IR; record)
      - -22.9
      - -22.9
-     - not read
+     - +5.2
      - 0
      - DRC pass, LVS pass
      - VDD drop 2.89%, VSS 2.46%

@@ -1,7 +1,7 @@
 top-signoff-1: first sign-off run of the routed top
 ====================================================
 
-``signoff run signoff/cti_top.toml -j 14`` on the final database of top-route-1 after its ECO (commit 4d17b2b, with the top's synthesized netlist copied in again as commit 019d335 now does in ``make signoff``). The pending rows for the top were written while this run was going, after it had read the pending list, so its failures show as FAIL rather than OPEN. The lines below were read at 1 hour 55 minutes, before the run's last checks (routing and the record) had ended; notes are left out:
+``signoff run signoff/cti_top.toml -j 14`` on the final database of top-route-1 after its ECO (commit 4d17b2b, with the top's synthesized netlist copied in again as commit 019d335 now does in ``make signoff``). The pending rows for the top were written while this run was going, after it had read the pending list, so its failures show as FAIL rather than OPEN. Sign-off's lines, with the notes left out (the run took 2 hours 6 minutes on 14 cores):
 
 ::
 
@@ -42,6 +42,15 @@ top-signoff-1: first sign-off run of the routed top
     FAIL  ir           0 of 2 items passed, 6917 s
             fail drop/VDD: 2.8903 % (at most 1.7), 20.2 mV at g_engines_8.u_engine_7 (696.276, 83.613)
             fail drop/VSS: 2.4597 % (at most 1.7), 17.2 mV at u_engine_4 (98.82, 83.997)
+    PASS  routing      6 of 6 items passed, 7585 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail cti_engine: build/signoff/cti_engine/report.json says OPEN [open: listed at the block's level]
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cti_top: run once with --record, and commit it
+    figures: bench_cycles_per_cluster=17.8 synth_cells=24550 die_area_um2=3.1609e+05 core_area_um2=3.1343e+05 cell_area_um2=6500.9 wire_length_um=1.2939e+06 power_mw=658.09 period_ns=0.943 setup_slack_ns=-0.02291 hold_slack_ns=0.005151 timed_endpoints=51605 exceptions=18 excepted_endpoints=8519 max_delays_ns=12.829
+    SIGNOFF FAIL cti_top (not signed off): 22 passed; failed: equiv, rtl, ir, slack, clocks, electrical, record; open: levels; not applicable: frozen, antenna, rebuilt, faults
 
 DRC and LVS pass on the top's GDS with the engines' layouts merged in. What fails:
 
@@ -49,4 +58,5 @@ DRC and LVS pass on the top's GDS with the engines' layouts merged in. What fail
 - slack: setup -22.9 ps at SS from ``ingress_valid`` to the enable of the tree builder's copy of the distributor's payload clock gate, one endpoint of 29,342 (the flow's final report read -29.8 ps; see top-route-1).
 - electrical: the four slew misses of the flow's final report, the worst 359.9 ps at ``g_column[0].u_egress_stage/out_data[38]``.
 - clocks: port skew at SS, three of 1,102 port registers further from the mean clock arrival than 47.2 ps, the worst ``u_distributor/out_engine[2]`` at 466.8 ps against a mean of 526.5 ps.
+- levels is open, since the engine's own run is OPEN (its VSS drop), and record fails until a passing run writes the top's row.
 - ir: VDD 2.89% (20.2 mV at ``u_engine_7``) and VSS 2.46% (17.2 mV at ``u_engine_4``) against the top's 1.7% share, both at the engines' supply pins.
