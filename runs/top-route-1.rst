@@ -3,6 +3,10 @@ top-route-1: the top's route of record on the engine's final views
 
 ``make top-route`` (eight cores, ``STAGE_THREADS=8``) on commit 4633608, with the engine's views written from its final database (engine-route-3 after its flavour-swap ECO). The engine's LEF changed against the clock-tree views, so the top was built again from synthesis; synthesis, floorplan, grid and placement took 15 minutes, the clock tree 4, global route 10 and detailed route 58.
 
+.. image:: top-route.png
+
+The routed top after its ECO (``make build/cti_top/reports/final.png``): eight engines in two mirrored rows, the spine's routing between them.
+
 Clock tree and global route
 ---------------------------
 
