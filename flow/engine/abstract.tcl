@@ -9,6 +9,59 @@ read_db $::env(INPUT_ODB)
 
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
+
+  # Supply pins in segments
+  # The top's drop analysis draws a block's current at the centre of each
+  # rectangle of its supply pins. Written whole, each M6 strap is one
+  # rectangle as long as the engine is wide, and all of the engine's current
+  # came out of the middle of its straps (record top-signoff-1 and the trial
+  # in record top-route-2). The straps are therefore written as segments of
+  # the engine's M5 strap pitch, where its own grid takes the current down,
+  # each reaching 0.2 um into the next: the union of the shapes is the strap.
+  # Abutting segments left pdngen at the top without a via wherever a
+  # segment's end fell under one of its M7 straps; it still leaves out a few,
+  # which the top's grid script adds (flow/top/pdn.tcl).
+  set stream [open $::env(OUTPUT)]
+  set text [read $stream]
+  close $stream
+  set lines {}
+  set pin ""
+  set layer ""
+  set segments 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*(END\s+\S+|OBS)\s*$} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    }
+    if {$pin in {VDD VSS} && $layer eq "M6"
+        && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]} {
+      set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+      lassign [expr {$horizontal ? [list $x1 $x2] : [list $y1 $y2]}] low high
+      set count [expr {max(1, int(round(($high - $low) / $m5_pitch)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set from [format %.3f [expr {$low + $index * $m5_pitch}]]
+        set to [expr {$index == $count - 1 ? $high : [format %.3f [expr {min($high, $low + ($index + 1) * $m5_pitch + 0.2)}]]}]
+        if {$horizontal} {
+          lappend lines "${indent}RECT $from $y1 $to $y2 ;"
+        } else {
+          lappend lines "${indent}RECT $x1 $from $x2 $to ;"
+        }
+        incr segments
+      }
+      continue
+    }
+    lappend lines $line
+  }
+  if {!$segments} {
+    error "the abstract has no M6 supply pin rectangle to split"
+  }
+  set stream [open $::env(OUTPUT) w]
+  puts -nonewline $stream [join $lines "\n"]
+  close $stream
+  puts "abstract: supply pins written as $segments segments on M6"
   exit
 }
 

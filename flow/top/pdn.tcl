@@ -58,6 +58,94 @@ add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 
+# Engine crossings
+# The engine's supply straps come as overlapping segments (its abstract says
+# why), and pdngen leaves out the via of a crossing where a segment ends
+# inside it. Every crossing of an M7 strap with an engine strap of its own
+# net gets its via: the missing ones are added, as the same via.
+proc engine_crossing_vias {} {
+  set block [ord::get_db_block]
+  set added 0
+  set crossings 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set straps {}
+    set vias {}
+    set template ""
+    set template_wire ""
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6" && [[$via getTopLayer] getName] eq "M7"} {
+            dict set vias "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]" 1
+            if {$template eq ""} {
+              set template $via
+              set template_wire $swire
+              set half_width [expr {([$box xMax] - [$box xMin]) / 2}]
+            }
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M7"} {
+          lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    if {$template eq ""} {
+      error "$name has no via between M6 and M7"
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "cti_engine"} continue
+      # The segments of each engine strap, joined again. The engines stand
+      # in R0 or MX, mirrored about their horizontal axis.
+      set orient [$inst getOrient]
+      if {$orient ni {R0 MX}} {
+        error "[$inst getName] stands in $orient, which the crossing check does not take"
+      }
+      set box [$inst getBBox]
+      set rows {}
+      foreach mpin [[[$inst getMaster] findMTerm $name] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "M6"} continue
+          set x1 [expr {[$box xMin] + [$geometry xMin]}]
+          set x2 [expr {[$box xMin] + [$geometry xMax]}]
+          if {$orient eq "R0"} {
+            set key "[expr {[$box yMin] + [$geometry yMin]}] [expr {[$box yMin] + [$geometry yMax]}]"
+          } else {
+            set key "[expr {[$box yMax] - [$geometry yMax]}] [expr {[$box yMax] - [$geometry yMin]}]"
+          }
+          if {[dict exists $rows $key]} {
+            lassign [dict get $rows $key] low high
+            dict set rows $key [list [expr {min($low, $x1)}] [expr {max($high, $x2)}]]
+          } else {
+            dict set rows $key [list $x1 $x2]
+          }
+        }
+      }
+      dict for {key extent} $rows {
+        lassign $key y1 y2
+        lassign $extent x1 x2
+        set y [expr {($y1 + $y2) / 2}]
+        foreach strap $straps {
+          lassign $strap sx1 sx2 sy1 sy2
+          set x [expr {($sx1 + $sx2) / 2}]
+          if {$x - $half_width < $x1 || $x + $half_width > $x2 || $sy1 > $y1 || $sy2 < $y2} continue
+          incr crossings
+          if {![dict exists $vias "$x $y"]} {
+            odb::dbSBox_create $template_wire $template $x $y STRIPE
+            dict set vias "$x $y" 1
+            incr added
+          }
+        }
+      }
+    }
+  }
+  if {!$crossings} {
+    error "no M7 strap crosses an engine's supply strap"
+  }
+  puts "engine crossings: $crossings, $added vias added where pdngen left them out"
+}
+engine_crossing_vias
+
 # Every supply pin must reach the grid
 foreach net {VDD VSS} {
   check_power_grid -net $net
