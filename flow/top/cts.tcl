@@ -240,10 +240,31 @@ foreach iterm $gate_pins {
 }
 lappend tree_nets [[$block findBTerm ring_clk] getNet]
 set tree_names [lmap net $tree_nets {$net getName}]
+# The tree builder copies a clock gate whose registers lie in clusters
+# farther apart than its longest wire, and places each copy among its
+# registers, far from the gate's enable logic: the copy of the distributor's
+# payload gate then missed setup at its enable from ingress_valid (record
+# top-route-1). It copies no gate that is fixed, so the gates are held for
+# the tree and each one's registers get a tree from the gate itself.
+set held_gates {}
+foreach iterm $gate_pins {
+  set inst [$iterm getInst]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_gates $inst
+  }
+}
 clock_tree_synthesis -clk_nets [join $tree_names " "] \
   -buf_list $tree_buffers -root_buf $trunk_buffer \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
   -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
+set clones [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clone_*]
+if {[llength $clones]} {
+  error "the tree builder copied [llength $clones] clock gates: [join [lrange $clones 0 4] {, }]"
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
