@@ -20,8 +20,11 @@ foreach corner {slow fast} {
 }
 
 set eco_level cti_top
-# Slew repair on extracted parasitics holds this share (%) under the limit
-set eco_slew_margin 5
+# Slew repair on extracted parasitics holds this share (%) under the limit.
+# At 5%, four of 158 repaired pins came out of the ECO's route up to 12% over
+# (record top-route-1): the routed wires of the new buffers run longer than
+# their global route.
+set eco_slew_margin 15
 # The specification's clock slew at register clock pins (ps)
 set eco_clock_slew 60
 proc eco_global_route {} {

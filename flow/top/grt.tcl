@@ -21,9 +21,12 @@ set_global_routing_layer_adjustment $rules_clock_layers $trunk_layer_adjustment
 pin_access
 global_route -congestion_report_file $::env(REPORT_DIR)/5_1_grt_congestion.rpt -verbose
 
-# Repair on global-route parasitics, each change routed again
+# Repair on global-route parasitics, each change routed again. Slew is held
+# 10% under its limit: 251 pins came out over it after detailed routing of
+# the first routed top (record top-route-1), and the ECO's new buffers did
+# not clear them all.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
