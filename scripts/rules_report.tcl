@@ -147,10 +147,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Trunk wires on other layers. Vias and their landing pads, which every pin
-# needs, are counted apart and are no violation.
+# Trunk wires on other layers. Vias, and the landing pads and jogs by which
+# the via stack from the trunk layers reaches a cell's pin, are counted apart
+# and are no violation: a wire off the trunk layers is pin access if it is no
+# longer than access_length and lies within access_reach of a pin of its net.
+set access_length 1.0
+set access_reach 1.0
 set trunk_routed 0
 set trunk_wrong {}
+set trunk_access 0
 set trunk_vias 0
 set trunk_guides_wrong 0
 set trunk_guides 0
@@ -164,6 +169,18 @@ dict for {name net} $trunk_nets {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr trunk_routed
+  set reach [expr {round($access_reach * $dbu)}]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set step [odb::dbWirePathShape]
@@ -177,7 +194,25 @@ dict for {name net} $trunk_nets {
       }
       set layer [[$shape getTechLayer] getName]
       if {$layer ni $trunk_layers} {
-        lappend trunk_wrong "$name [box_text $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]"
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        set access 0
+        if {max($x1 - $x0, $y1 - $y0) <= round($access_length * $dbu)} {
+          foreach pin $pins {
+            lassign $pin px0 py0 px1 py1
+            if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
+              set access 1
+              break
+            }
+          }
+        }
+        if {$access} {
+          incr trunk_access
+        } else {
+          lappend trunk_wrong "$name [box_text $layer $x0 $y0 $x1 $y1]"
+        }
       }
     }
   }
@@ -432,6 +467,7 @@ if {$trunk_routed == 0} {
 } else {
   say "  routed trunk nets: $trunk_routed of [dict size $trunk_nets], vias: $trunk_vias"
 }
+say "  pin access off those layers (wires of $access_length um or less within $access_reach um of a pin of the net): $trunk_access"
 say "  trunk wires on another layer: [llength $trunk_wrong]"
 show $trunk_wrong
 incr failures [llength $trunk_wrong]
