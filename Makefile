@@ -39,7 +39,6 @@ HANDOFF := build/handoff
 HANDOFF_VIEW = env PLATFORM_DIR=$(PROJECT_ROOT)/build/platform/asap7_$(2) LEVEL=cti_$(2) INPUT_ODB=build/cti_$(2)/final.odb \
   VIEW=$(1) OUTPUT=$(3) SDC_FILE=constraints/cti_$(2)_func.sdc $(4) \
   $(OPENROAD) -threads 4 flow/common/handoff.tcl > $(3).log 2>&1 || { tail $(3).log; exit 1; }
-ENGINE_MACRO_NAMES := fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
 
 handoff:
 	$(MAKE) $(ENGINE_FINAL_VIEWS) engine-gds engine-abstract top-gds
@@ -47,12 +46,14 @@ handoff:
 	cp build/cti_engine/final.gds $(HANDOFF)/cti_engine.gds
 	cp build/cti_top/final.gds $(HANDOFF)/cti_top.gds
 	cp constraints/*.sdc $(HANDOFF)/
+	# The engine's views are those that the top was built on
+	cp build/cti_engine/abstract/cti_engine.lef $(HANDOFF)/cti_engine.lef
+	for corner in SS TT FF; do cp build/cti_engine/abstract/cti_engine_$$corner.lib $(HANDOFF)/; done
+	$(call HANDOFF_VIEW,lef,top,$(HANDOFF)/cti_top.lef)
 	for level in engine top; do \
-	  $(call HANDOFF_VIEW,lef,$$level,$(HANDOFF)/cti_$$level.lef) ; \
 	  $(call HANDOFF_VIEW,netlist,$$level,$(HANDOFF)/cti_$$level.v) ; \
 	  $(call HANDOFF_VIEW,spef,$$level,$(HANDOFF)/cti_$$level.spef) ; \
 	done
 	for corner in SS TT FF; do \
-	  $(call HANDOFF_VIEW,$$corner,engine,$(HANDOFF)/cti_engine_$$corner.lib,MACROS="$(ENGINE_MACRO_NAMES)") ; \
 	  $(call HANDOFF_VIEW,$$corner,top,$(HANDOFF)/cti_top_$$corner.lib,BLOCK_LIBERTY=build/cti_engine/abstract/cti_engine_CORNER.lib) ; \
 	done

@@ -1,4 +1,5 @@
-# Hand-off view of a routed level: LEF, netlist, SPEF, or the Liberty view of one corner
+# Hand-off view of a routed level: LEF, netlist, SPEF, or the Liberty view of
+# one corner (the engine's LEF and Liberty views are those of its abstract)
 
 source flow/common/kit.tcl
 require_env {PLATFORM_DIR INPUT_ODB LEVEL VIEW OUTPUT}
