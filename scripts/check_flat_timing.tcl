@@ -129,11 +129,22 @@ foreach clock [get_clocks *] {
     fail "registers on the falling edge of $clock_name, which this skew figure does not cover"
   }
   set registers 0
+  set arrivals {}
+  set level_range {}
   foreach pin [all_registers -rise_clock $clock_name -clock_pins] {
     if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
       fail "no clock arrival at [get_full_name $pin]"
+    }
+    set name [get_full_name $pin]
+    lappend arrivals [list $name $arrival]
+    set level [expr {[regexp {^(g_engines_8\.)?u_engine_[0-9]+/} $name] ? "engines" : "top"}]
+    if {[dict exists $level_range $level]} {
+      lassign [dict get $level_range $level] level_low level_high
+      dict set level_range $level [list [expr {min($level_low, $arrival)}] [expr {max($level_high, $arrival)}]]
+    } else {
+      dict set level_range $level [list $arrival $arrival]
     }
     if {$registers == 0 || $arrival < $low} {
       set low $arrival
@@ -150,6 +161,13 @@ foreach clock [get_clocks *] {
   }
   set skew [expr {$high - $low}]
   puts "$clock_name earliest at $low_pin, latest at $high_pin"
+  dict for {level range} $level_range {
+    puts [format "%s %s registers: arrival %.1f to %.1f ps" $clock_name $level {*}$range]
+  }
+  set arrivals [lsort -real -index 1 $arrivals]
+  foreach entry [concat [lrange $arrivals 0 4] [lrange $arrivals end-4 end]] {
+    puts [format "%s arrival %.1f ps at %s" $clock_name [lindex $entry 1] [lindex $entry 0]]
+  }
   puts [format "flat_timing skew %s %s: %.1f ps over %d registers, arrival %.1f to %.1f ps (limit %.0f ps) %s" \
     $clock_name $corner $skew $registers $low $high $skew_limit_ps [expr {$skew <= $skew_limit_ps ? "PASS" : "FAIL"}]]
   lappend results [expr {$skew <= $skew_limit_ps}]
