@@ -211,6 +211,17 @@ dict for {column tap} $register_taps {
     lappend tree_nets $net
   }
 }
+# A large gate drives a tree of its own from the synthesized ICGx1, whose
+# slow edge (169 ps at SS) and delay came on top of the tree below it: the
+# gate's clock pin stood over 400 ps ahead of its registers, and its enable
+# from ingress_valid missed setup by 174 ps after the tree when the gate was
+# kept from being copied (trial for record top-route-2). Each large gate is
+# the kit's strongest plain clock gate, in SLVT; the tree builder's copies
+# of a gate take its master.
+set large_gate_master ICGx5_ASAP7_75t_SL
+foreach iterm $large_gates {
+  [$iterm getInst] swapMaster [$db findMaster $large_gate_master]
+}
 set index 0
 foreach iterm $large_gates {
   set tap [dict get $register_taps [nearest_column [um [[$iterm getBBox] xCenter]]]]
@@ -240,31 +251,10 @@ foreach iterm $gate_pins {
 }
 lappend tree_nets [[$block findBTerm ring_clk] getNet]
 set tree_names [lmap net $tree_nets {$net getName}]
-# The tree builder copies a clock gate whose registers lie in clusters
-# farther apart than its longest wire, and places each copy among its
-# registers, far from the gate's enable logic: the copy of the distributor's
-# payload gate then missed setup at its enable from ingress_valid (record
-# top-route-1). It copies no gate that is fixed, so the gates are held for
-# the tree and each one's registers get a tree from the gate itself.
-set held_gates {}
-foreach iterm $gate_pins {
-  set inst [$iterm getInst]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held_gates $inst
-  }
-}
 clock_tree_synthesis -clk_nets [join $tree_names " "] \
   -buf_list $tree_buffers -root_buf $trunk_buffer \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
   -repair_clock_nets -dont_use_dummy_load -apply_ndr none
-foreach inst $held_gates {
-  $inst setPlacementStatus PLACED
-}
-set clones [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clone_*]
-if {[llength $clones]} {
-  error "the tree builder copied [llength $clones] clock gates: [join [lrange $clones 0 4] {, }]"
-}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -454,6 +444,58 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
   detailed_placement
   if {!$changed} break
 }
+# Copies of a large gate
+# The tree builder splits a large gate's registers among copies of the gate,
+# and the gate itself may keep only a few of them close by: those were
+# clocked 60 ps ahead of the rest (u_distributor/out_engine, after the tree
+# in record top-route-2), and they drive ports, whose registers must lie
+# within the port skew of the mean. The loads of each copy whose registers
+# are early on their gate's mean get delay buffers of their own.
+estimate_parasitics -placement
+sta::find_timing_cmd 1
+dict for {index entry} $large_gate_roots {
+  lassign $entry root gate
+  set gated [registers_below $root]
+  if {![llength $gated]} continue
+  set mean [mean_arrival $gated]
+  # The gate and its copies below the root, through the tree's buffers
+  set copies {}
+  set queue [list [[$root findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend copies $inst
+      }
+    }
+  }
+  foreach copy $copies {
+    set copy_net [[$copy findITerm GCLK] getNet]
+    set copy_registers {}
+    foreach load [$copy_net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend copy_registers {*}[expr {[[$load getMTerm] getName] eq "CLK" && ![regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]
+          ? [list $load] : [registers_below [$load getInst]]}]
+      }
+    }
+    if {![llength $copy_registers]} continue
+    set copy_mean [mean_arrival $copy_registers]
+    set count [expr {int(round(($mean - $copy_mean) / $delay_step))}]
+    puts $balance [format "copy %-40s %7.1f ps against %7.1f ps of its gate: %d delay buffers" [$copy getName] $copy_mean $mean [expr {max($count, 0)}]]
+    if {$count <= 0} continue
+    foreach load [$copy_net getITerms] {
+      if {[$load isInputSignal]} {
+        insert_delay $load $count
+      }
+    }
+  }
+}
+detailed_placement
 close $balance
 puts [exec cat $::env(REPORT_DIR)/4_cts_balance.txt]
 
