@@ -8,7 +8,8 @@
 # its wire values and the extracted parasitics of each corner, and sets
 # eco_level, eco_hold_margin (ps), eco_slew_margin (%), eco_clock_slew (ps)
 # and filler_masters, and the procedure eco_global_route, which routes every
-# net globally with the level's layer adjustments.
+# net globally with the level's layer adjustments. It may define
+# eco_restructure, which changes logic ahead of repair.
 
 # Worst slack (ps) over both corners, of setup (max) or hold (min)
 proc eco_worst_slack {kind} {
@@ -216,6 +217,10 @@ remove_fillers
 pin_access
 eco_global_route
 global_route -start_incremental
+# A level may restructure logic first (eco_restructure, in its own script)
+if {[llength [info procs eco_restructure]]} {
+  eco_restructure
+}
 if {[catch {
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal

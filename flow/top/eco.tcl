@@ -33,4 +33,92 @@ proc eco_global_route {} {
   global_route -allow_congestion
 }
 
+# Enable cones of the tree builder's gate copies
+# A copy of a large clock gate stands among the registers that it takes, but
+# its enable still comes from the logic by the original gate: on top-route-2
+# the distributor's enable ran from ingress_valid at the west edge 256 um
+# east to that logic and back to the copy beside the port (-104.4 ps on
+# extracted parasitics). For each copy whose enable misses setup, the cells
+# of the worst path after its start point's driver are duplicated beside the
+# copy, buffers left out; each duplicate takes its other inputs from the
+# same nets, and the copy takes its enable from the last duplicate. Buffers
+# left without a load are removed.
+proc eco_restructure {} {
+  set block [ord::get_db_block]
+  # Paths are read in full before the netlist changes
+  set jobs {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set points [get_property $path points]
+    set enable [sta::sta_to_db_pin [get_property [lindex $points end] pin]]
+    if {$enable eq "NULL"} continue
+    set copy [$enable getInst]
+    if {![string match clone_* [$copy getName]] || ![regexp {^ICG} [[$copy getMaster] getName]]} continue
+    # (input, output) of each cell on the path, in order
+    set stages {}
+    set previous ""
+    foreach point [lrange $points 0 end-1] {
+      set pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$pin eq "NULL"} continue
+      if {[$pin isInputSignal]} {
+        set previous $pin
+      } elseif {$previous ne "" && [$pin getInst] eq [$previous getInst]} {
+        lappend stages [list $previous $pin]
+      }
+    }
+    # The start point's driver (a port's input buffer or a register) stays
+    set logic {}
+    foreach stage [lrange $stages 1 end] {
+      if {![regexp {^BUF} [[[[lindex $stage 0] getInst] getMaster] getName]]} {
+        lappend logic $stage
+      }
+    }
+    if {[llength $logic]} {
+      lappend jobs [list $enable $logic]
+    }
+  }
+  set duplicated 0
+  foreach job $jobs {
+    lassign $job enable logic
+    set copy [$enable getInst]
+    set box [$copy getBBox]
+    set net [[lindex $logic 0 0] getNet]
+    foreach stage $logic {
+      lassign $stage input output
+      set original [$input getInst]
+      set twin [odb::dbInst_create $block [$original getMaster] eco_enable_[incr duplicated]]
+      foreach iterm [$original getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set term [[$iterm getMTerm] getName]
+        [$twin findITerm $term] connect [expr {$term eq [[$input getMTerm] getName] ? $net : [$iterm getNet]}]
+      }
+      set net [odb::dbNet_create $block eco_enable_${duplicated}_net]
+      [$twin findITerm [[$output getMTerm] getName]] connect $net
+      $twin setLocation [$box xMin] [$box yMin]
+      $twin setPlacementStatus PLACED
+    }
+    set old [$enable getNet]
+    $enable disconnect
+    $enable connect $net
+    # Buffers that drove only the copy's enable
+    while {$old ne "NULL"} {
+      set loads 0
+      set driver ""
+      foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        } elseif {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$loads || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+      set next [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+      set old $next
+    }
+    puts "ECO: enable of [$copy getName] from [llength $logic] duplicated cells beside it"
+  }
+  puts "ECO: $duplicated cells duplicated for the enables of gate copies"
+}
+
 source flow/common/eco.tcl
