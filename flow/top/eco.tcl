@@ -41,8 +41,15 @@ proc eco_global_route {} {
 # extracted parasitics). For each copy whose enable misses setup, the cells
 # of the worst path after its start point's driver are duplicated beside the
 # copy, buffers left out; each duplicate takes its other inputs from the
-# same nets, and the copy takes its enable from the last duplicate. Buffers
-# left without a load are removed.
+# same nets, and the copy takes its enable from the last duplicate. An
+# input from a driver farther than eco_side_reach (um) goes through a buffer
+# beside that driver: taken directly, the far load came in after the
+# parasitics were read, repair saw no wire on those nets, and the first try
+# left them with up to 582 ps of slew and a reset path 51.5 ps short.
+# Buffers left without a load are removed.
+set eco_side_reach 20.0
+set eco_side_buffer BUFx12f_ASAP7_75t_SL
+set eco_side_count 0
 proc eco_restructure {} {
   set block [ord::get_db_block]
   # Paths are read in full before the netlist changes
@@ -89,7 +96,33 @@ proc eco_restructure {} {
       foreach iterm [$original getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         set term [[$iterm getMTerm] getName]
-        [$twin findITerm $term] connect [expr {$term eq [[$input getMTerm] getName] ? $net : [$iterm getNet]}]
+        if {$term eq [[$input getMTerm] getName]} {
+          [$twin findITerm $term] connect $net
+          continue
+        }
+        # Another input: from a far driver through a buffer of its own
+        # beside that driver, so that the driver's net keeps its extracted
+        # load and the long wire is the buffer's
+        set side [$iterm getNet]
+        set driver ""
+        foreach other [$side getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver ne ""} {
+          set from [$driver getBBox]
+          set distance [expr {abs([$from xMin] - [$box xMin]) + abs([$from yMin] - [$box yMin])}]
+          if {$distance > $::eco_side_reach * [$block getDbUnitsPerMicron]} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_side_buffer] eco_enable_side_[incr ::eco_side_count]]
+            [$buffer findITerm A] connect $side
+            set side [odb::dbNet_create $block eco_enable_side_${::eco_side_count}_net]
+            [$buffer findITerm Y] connect $side
+            $buffer setLocation [$from xMin] [$from yMin]
+            $buffer setPlacementStatus PLACED
+          }
+        }
+        [$twin findITerm $term] connect $side
       }
       set net [odb::dbNet_create $block eco_enable_${duplicated}_net]
       [$twin findITerm [[$output getMTerm] getName]] connect $net
