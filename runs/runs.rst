@@ -337,3 +337,23 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 DRC, LVS pass
      - 5,659 um2 of cells, 80.4 mW
      - 4633608
+   * - `engine-ir-trial-1 <engine-ir-trial-1.rst>`_
+     - engine
+     - trial: clock cells at the row ends moved by ECO (not kept)
+     -
+     -
+     -
+     -
+     - route stopped (DRT-1231) at 70%, 342 markers
+     - 41 clock cells over 1.2 um from a rail's via stack
+     - 5703c8a
+   * - `top-route-2 <top-route-2.rst>`_
+     - top
+     - detailed route and ECO on the engine's segmented supply pins
+     - +14.5 after the ECO (-104.4 extracted before it; -127.8 at global route)
+     - 0 (-142.4 before the ECO)
+     - +4.1 (FF)
+     - 0
+     - 0 router markers after 6 passes, and after 5 in the ECO
+     - 1,615 hold cells after the tree; 1,294,989 um of wire; 240,851 um2 with the engines; two slew misses
+     - 91a6569, 96dd080, 99d18bd

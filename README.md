@@ -33,7 +33,7 @@ The design is not signed off. The engine routed to no router marker (engine-rout
 
 The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-3) and the top (top-signoff-1), and each item that fails or has not run stands in `signoff/pending`.
 
-Sign-off cannot judge one thing that the design needs: the top's scan stitching connects the engines' scan inputs, which the RTL ties low, to the top's chains, and sign-off's `[[inserted]]` entry names only ports of the final netlist, so the macro-input items of its `equiv` and `rtl` checks fail on those 32 pins. These stand in `signoff/pending` as `tool:` rows, and the project's scan shift check, which flushes every chain of the routed top through the engines, stands in for them (run scan-shift-2).
+The top's scan stitching connects the engines' scan inputs, which the RTL ties low, to the top's chains. Sign-off's functional comparison (`equiv`, `rtl`) holds those 32 pins low, as it holds `scan_enable` low, since the engines' own scan multiplexers ignore them while `scan_enable` is low (`[[inserted]]` in `signoff/cti_top.toml`); the project's scan shift check flushes every chain through the engines in test mode (scan-shift-2).
 
 The derivation of the sizes and margins is in [doc/plan.rst](doc/plan.rst), the port-level contract in [doc/interface.rst](doc/interface.rst), and the review findings with their covering tests in [doc/design_review.rst](doc/design_review.rst).
 
