@@ -357,3 +357,23 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 router markers after 6 passes, and after 5 in the ECO
      - 1,615 hold cells after the tree; 1,294,989 um of wire; 240,851 um2 with the engines; two slew misses
      - 91a6569, 96dd080, 99d18bd
+   * - `flat-timing-2 <flat-timing-2.rst>`_
+     - both
+     - flat timing and skew on both routed levels
+     - -1.3
+     - -1.3
+     - +4.1 (FF)
+     -
+     -
+     - clock skew 113.3 ps at SS, 88.7 ps at FF
+     - e21c540
+   * - `scan-shift-3 <scan-shift-3.rst>`_
+     - both
+     - scan flush, SLVT share, rules reports on top-route-2
+     -
+     -
+     -
+     -
+     - rules: 304 engine and 442 top trunk wires off their layers
+     - SLVT 20.4% engine, 15.8% top
+     - e21c540
