@@ -377,3 +377,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - rules: 304 engine and 442 top trunk wires off their layers
      - SLVT 20.4% engine, 15.8% top
      - e21c540
+   * - `top-signoff-2 <top-signoff-2.rst>`_
+     - top
+     - full sign-off (OPEN: two slew pins; levels; record)
+     - +10.0
+     - 0
+     - +4.1
+     - 0
+     - DRC pass, LVS pass
+     - IR pass, 658.09 mW
+     - 99d18bd

@@ -22,6 +22,6 @@ The rules report now counts wires off the trunk layers that are pin access (1 um
     top:    shapes on or too close to a reserved track: 0
     top:    cells without a free site beside them: 0
 
-The global router already puts these runs there: on the top's tree database, its first global route gave 17 of 261 trunk nets guides longer than 1.2 um on M2 to M5 (``clock_spine_centre_clk`` 191.5 um), although ``set_routing_layers -clock M6-M7`` is set and 804 clock nets are found (trial script on ``build/cti_top/4_cts.odb``). The cause was not found.
+The global router already puts these runs there: on top-route-1's tree, a first global route gave 17 of 261 trunk nets guides longer than 1.2 um on M2 to M5 (``clock_spine_centre_clk`` 191.5 um), although ``set_routing_layers -clock M6-M7`` is set and 804 clock nets are found (trial script on top-route-1's tree database). The cause was not found.
 
 The planted run (``make top-rules-negative``) still fails as it must, with 3 violations, the trunk wire among them.

@@ -4,7 +4,7 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top after placement: eight engines in two mirrored rows around the spine (run top-place-2)](runs/layout.png)
 
-The design is not signed off. The engine routed to no router marker (engine-route-3), and an ECO that swaps cells between threshold flavours, so that no cell moves and no wire changes, met setup, hold, slew and clock slew on it (197 swaps). Its sign-off run (engine-signoff-3) passed every check but one: the VSS drop, 0.381% against the engine's 0.3% share, at two memory clock buffers at the end of their rows; the record row waits for a passing run. The top was routed in detail to no router marker on the engine's final views (top-route-1), and its ECO (138 flavour swaps and 158 slew buffers) routed clean as well; its first sign-off run (top-signoff-1) passed DRC, LVS, the gate-level simulation and most timing checks, and failed setup by 22.9 ps at one clock-gate enable driven from the `ingress_valid` port, four slew misses, the skew of three port registers, the IR drop (2.89% on VDD against the top's 1.7%) and, on the engines' rewired scan inputs, the equivalence checks. Flat timing over both levels (flat-timing-1) meets hold and misses setup by 68.2 ps and the clock skew limit (167.4 ps). Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine's run (engine-signoff-3) passed every check but its VSS drop, 0.381% against the engine's 0.3% share, at clock buffers at the east end of rows whose rails stop short of the last M5 strap (engine-ir-trial-1). The top, routed again on the engine's abstract with its supply straps in segments (top-route-2), is OPEN at sign-off (top-signoff-2): 27 checks pass, setup (+10.0 ps), hold, clocks, IR, DRC, LVS, equiv and rtl among them; open are two slew pins, levels (the engine's open run) and the record row. Flat timing over both levels (flat-timing-2) misses setup by 1.3 ps and the clock skew limit at SS (113.3 ps). Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
@@ -20,15 +20,15 @@ The design is not signed off. The engine routed to no router marker (engine-rout
 | Ingress ports to engine buffer | at most 6 cycles | RTL assertions, testbench | `c + 3` for column `c`, at most 6 | bench-1 |
 | Output-bank read to egress ports | at most 8 cycles | RTL assertions, testbench | `6 - c` for column `c`, at most 6 | bench-1 |
 | Arena pointer update | one cycle on registered requests | testbench (back-to-back grants) | one cycle, `+test=back_to_back` passes | bench-1 |
-| Clock skew, flat over both levels | at most 100 ps | own flat timing script | engine alone 63.7 ps at SS, from sign-off's clock arrivals at its 7,203 register clock pins; flat over both levels 167.4 ps at SS and 113.3 ps at FF over 65,831 registers, over the limit | engine-signoff-3, flat-timing-1 |
-| SLVT share | at most 35% of cells at each level | own script | engine 20.4%, top 16.1% on the final databases | own check on engine-route-3 and top-route-1 after their ECOs |
+| Clock skew, flat over both levels | at most 100 ps | own flat timing script | engine alone 63.7 ps at SS, from sign-off's clock arrivals at its 7,203 register clock pins; flat over both levels 113.3 ps at SS, over the limit, and 88.7 ps at FF, over 65,831 registers (167.4 ps at SS on top-route-1). The engines' registers alone spread 94.0 ps at SS; the earliest are the top's distributor payload registers, which its tree clocks 25 ps ahead on purpose | engine-signoff-3, flat-timing-1, flat-timing-2 |
+| SLVT share | at most 35% of cells at each level | own script | engine 20.4%, top 15.8% on the final databases | scan-shift-3 |
 | Engine starting utilization | 52% | sign-off placement, floorplan check | 52.00% at floorplan, 52.48% after placement | engine-place-4 |
 | Channels between engines | at most 12 um | floorplan check, own channel check | 11.880 um | top-place-3 |
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
 | Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine VSS 0.381% (2.67 mV), over its share, VDD within it, fed over its M6 pins: the drop peaks at two memory clock buffers at the east end of their rows against the memory `u_staging_1`, past the rail's last via stack, and was the same before and after the tree's cells were centred on the M5 straps. Top: VDD 2.89% and VSS 2.46%, over its 1.7% share, worst at the engines' supply pins | engine-signoff-2, engine-signoff-3, top-signoff-1 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
-| Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed top: fails on the clock trunk's layers (3,182 shapes off M6-M7, 319 of them longer than 1 um, up to 87 um on M4); reserved M7 tracks and padding hold. Routed engine: fails the same way (2,307 shapes off M5-M6, 196 longer than 1 um, up to 10.9 um on M4) | engine-place-3, top-place-1, scan-shift-2 |
-| Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (routed netlists after their ECOs) | scan-shift-1, scan-shift-2 |
+| Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed levels fail on the clock trunk's layers: beyond pin access (wires of 1 um or less within 1 um of a pin, counted apart), 304 engine trunk wires lie off M5-M6 and 442 top trunk wires off M6-M7; the global router already routes trunk nets there. Reserved M7 tracks and padding hold | engine-place-3, top-place-1, scan-shift-3 |
+| Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (routed netlists after their ECOs) | scan-shift-1, scan-shift-3 |
 | Size | about 24,000 cells per engine and 14,000 at the top (estimate) | sign-off placement | engine 33,363 placed, top 29,047 placed without engines | engine-place-4, top-place-1 |
 
 The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-3) and the top (top-signoff-1), and each item that fails or has not run stands in `signoff/pending`.
