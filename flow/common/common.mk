@@ -1,6 +1,8 @@
 # Shared make settings of the physical flow
 
 OPENROAD := openroad -exit -no_init
+# Thread count of a stage when its level gives none. Placement and routing
+# depend on it, so each level pins its own (ENGINE_THREADS, TOP_THREADS).
 STAGE_THREADS := 4
 
 # $(call content_stamp,NAME,FILES) names a file that is rewritten only when
@@ -23,12 +25,13 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: content changed"; fi
 endef
 
-# $(call run_stage,LOG,SCRIPT,ENVIRONMENT,CPUS) runs one OpenROAD stage with
-# its log, pinned to CPUS when given, and fails on an error or on a
-# constraint that matched nothing
+# $(call run_stage,LOG,SCRIPT,ENVIRONMENT,CPUS,THREADS) runs one OpenROAD
+# stage with its log, pinned to CPUS when given, on THREADS threads
+# (STAGE_THREADS when not given), and fails on an error or on a constraint
+# that matched nothing
 define run_stage
 	@mkdir -p $(dir $(1))
-	env $(3) $(if $(4),taskset -c $(4)) $(OPENROAD) -threads $(STAGE_THREADS) $(2) > $(1).tmp 2>&1 \
+	env $(3) $(if $(4),taskset -c $(4)) $(OPENROAD) -threads $(if $(5),$(5),$(STAGE_THREADS)) $(2) > $(1).tmp 2>&1 \
 	  || { tail -30 $(1).tmp; mv $(1).tmp $(1); exit 1; }
 	@mv $(1).tmp $(1)
 	@if grep -E '^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matched no)' $(1); then \

@@ -15,8 +15,10 @@ ENGINE_RTL ?= rtl/common/cti_pkg.sv \
 # given on make's command line.
 ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# Stages run on four cores of their own
-ENGINE_CPUS ?= 0-3
+# Stages run on ten threads, pinned to cores of their own. Placement and
+# routing depend on the thread count, so it is fixed here.
+ENGINE_CPUS ?= 0-9
+ENGINE_THREADS ?= 10
 ENGINE_ENV := PLATFORM_DIR=$(PROJECT_ROOT)/build/platform/asap7_engine REPORT_DIR=$(ENGINE_BUILD)/reports
 # Sources that every stage reads. The generated platform is not among them:
 # synthesis depends on it by date, and every stage on synthesis.
@@ -52,7 +54,7 @@ engine-abstract: $(ENGINE_ABSTRACT)/cti_engine.lef $(foreach corner,SS TT FF,$(E
 # rule only runs when the content of an input has changed.
 ENGINE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/engine/config.mk WORK_HOME=$(PROJECT_ROOT)/$(ENGINE_BUILD) \
-  PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(STAGE_THREADS) \
+  PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(ENGINE_THREADS) \
   ENGINE_RTL="$(abspath $(ENGINE_RTL))" DONT_USE_CELLS="$(ENGINE_DONT_USE)"
 
 $(ENGINE_SYNTH): $(call content_stamp,engine_synth,$(ENGINE_RTL) constraints/cti_engine_func.sdc flow/engine/config.mk) $(ENGINE_PLATFORM)
@@ -65,40 +67,40 @@ $(ENGINE_BUILD)/synth.v: $(ENGINE_SYNTH)
 # Floorplan, power grid and placement
 $(ENGINE_BUILD)/2_floorplan.odb: $(ENGINE_SYNTH) $(call content_stamp,engine_floorplan,flow/engine/floorplan.tcl $(ENGINE_COMMON))
 	@mkdir -p $(ENGINE_BUILD)/reports
-	$(call run_stage,$(ENGINE_BUILD)/logs/2_floorplan.log,flow/engine/floorplan.tcl,$(ENGINE_ENV) SYNTH_ODB=$< OUTPUT_ODB=$@,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/2_floorplan.log,flow/engine/floorplan.tcl,$(ENGINE_ENV) SYNTH_ODB=$< OUTPUT_ODB=$@,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 $(ENGINE_BUILD)/3_pdn.odb: $(ENGINE_BUILD)/2_floorplan.odb $(call content_stamp,engine_pdn,flow/engine/pdn.tcl $(ENGINE_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/3_pdn.log,flow/engine/pdn.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/3_pdn.log,flow/engine/pdn.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 $(ENGINE_BUILD)/4_1_global_place.odb: $(ENGINE_BUILD)/3_pdn.odb $(call content_stamp,engine_global_place,flow/engine/global_place.tcl constraints/cti_engine_func.sdc $(ENGINE_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/4_1_global_place.log,flow/engine/global_place.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/4_1_global_place.log,flow/engine/global_place.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 $(ENGINE_BUILD)/4_place.odb: $(ENGINE_BUILD)/4_1_global_place.odb $(call content_stamp,engine_place,flow/engine/place.tcl constraints/cti_engine_func.sdc $(ENGINE_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/4_place.log,flow/engine/place.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/4_place.log,flow/engine/place.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 # Clock tree, global and detailed route, ECO and the final views, each
 # stage timed at SS and FF
 ENGINE_BACK_COMMON := $(ENGINE_COMMON) flow/engine/back_end.tcl constraints/cti_engine_func.sdc
 
 $(ENGINE_BUILD)/4_cts.odb: $(ENGINE_BUILD)/4_place.odb $(call content_stamp,engine_cts,flow/engine/cts.tcl $(ENGINE_BACK_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/4_cts.log,flow/engine/cts.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/4_cts.log,flow/engine/cts.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 $(ENGINE_BUILD)/5_1_grt.odb: $(ENGINE_BUILD)/4_cts.odb $(call content_stamp,engine_grt,flow/engine/grt.tcl flow/engine/routing.tcl $(ENGINE_BACK_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/5_1_grt.log,flow/engine/grt.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/5_1_grt.log,flow/engine/grt.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 $(ENGINE_BUILD)/5_2_route.odb: $(ENGINE_BUILD)/5_1_grt.odb $(call content_stamp,engine_route,flow/engine/route.tcl flow/engine/routing.tcl $(ENGINE_BACK_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/5_2_route.log,flow/engine/route.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/5_2_route.log,flow/engine/route.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 $(ENGINE_BUILD)/5_2_route.spef: $(ENGINE_BUILD)/5_2_route.odb $(call content_stamp,engine_route_extract,flow/engine/extract.tcl $(ENGINE_BACK_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/5_2_route_extract.log,flow/engine/extract.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_SPEF=$@ SDC_FILE=constraints/cti_engine_func.sdc STAGE=5_2_route,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/5_2_route_extract.log,flow/engine/extract.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_SPEF=$@ SDC_FILE=constraints/cti_engine_func.sdc STAGE=5_2_route,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 # The ECO stage always runs on the routed database, and keeps it unchanged
 # when nothing fails
 $(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_2_route.odb $(ENGINE_BUILD)/5_2_route.spef $(call content_stamp,engine_eco,flow/engine/eco.tcl flow/common/eco.tcl flow/engine/routing.tcl $(ENGINE_BACK_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/5_3_eco.log,flow/engine/eco.tcl,$(ENGINE_ENV) INPUT_ODB=$< INPUT_SPEF=$(ENGINE_BUILD)/5_2_route.spef OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/5_3_eco.log,flow/engine/eco.tcl,$(ENGINE_ENV) INPUT_ODB=$< INPUT_SPEF=$(ENGINE_BUILD)/5_2_route.spef OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 $(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/5_3_eco.odb $(call content_stamp,engine_final,flow/engine/final.tcl $(ENGINE_BACK_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/6_final.log,flow/engine/final.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_DIR=$(ENGINE_BUILD) SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/6_final.log,flow/engine/final.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_DIR=$(ENGINE_BUILD) SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 # GDS: the final DEF with the kit's cells merged in as instances. The
 # memories have no layout and stay empty cells, black boxes for the decks.
@@ -120,13 +122,13 @@ $(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/klayout.lyt
 
 # Reports after placement: area, timing at SS and a picture
 $(ENGINE_BUILD)/reports/4_place_timing.txt: $(ENGINE_BUILD)/4_place.odb $(call content_stamp,engine_report,flow/engine/report.tcl flow/engine/picture.tcl constraints/cti_engine_func.sdc $(ENGINE_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/4_place_report.log,flow/engine/report.tcl,$(ENGINE_ENV) INPUT_ODB=$< SDC_FILE=constraints/cti_engine_func.sdc STAGE=4_place,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/4_place_report.log,flow/engine/report.tcl,$(ENGINE_ENV) INPUT_ODB=$< SDC_FILE=constraints/cti_engine_func.sdc STAGE=4_place,$(ENGINE_CPUS),$(ENGINE_THREADS))
 	env QT_QPA_PLATFORM=offscreen INPUT_ODB=$< OUTPUT_PNG=$(ENGINE_BUILD)/reports/4_place.png \
 	  $(OPENROAD) -threads 1 flow/engine/picture.tcl > $(ENGINE_BUILD)/logs/4_place_picture.log 2>&1 \
 	  || { tail $(ENGINE_BUILD)/logs/4_place_picture.log; exit 1; }
 
 $(ENGINE_BUILD)/reports/4_place_ir.txt: $(ENGINE_BUILD)/4_place.odb $(call content_stamp,engine_ir,flow/engine/ir.tcl constraints/cti_engine_func.sdc $(ENGINE_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/4_place_ir.log,flow/engine/ir.tcl,$(ENGINE_ENV) INPUT_ODB=$< SDC_FILE=constraints/cti_engine_func.sdc STAGE=4_place,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/4_place_ir.log,flow/engine/ir.tcl,$(ENGINE_ENV) INPUT_ODB=$< SDC_FILE=constraints/cti_engine_func.sdc STAGE=4_place,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 # Abstract for the top: one LEF, and one Liberty view per corner, each
 # from a session with only that corner loaded. ENGINE_ABSTRACT_SOURCE is
@@ -134,10 +136,10 @@ $(ENGINE_BUILD)/reports/4_place_ir.txt: $(ENGINE_BUILD)/4_place.odb $(call conte
 # an earlier stage may stand in (3_pdn.odb gives the outline, pins and
 # supply pins, 4_cts.odb the clock tree).
 $(ENGINE_ABSTRACT)/cti_engine.lef: $(ENGINE_ABSTRACT_SOURCE) $(call content_stamp,engine_abstract_lef,flow/engine/abstract.tcl $(ENGINE_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/abstract_lef.log,flow/engine/abstract.tcl,$(ENGINE_ENV) INPUT_ODB=$< VIEW=lef OUTPUT=$@,$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/abstract_lef.log,flow/engine/abstract.tcl,$(ENGINE_ENV) INPUT_ODB=$< VIEW=lef OUTPUT=$@,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 $(ENGINE_ABSTRACT)/cti_engine_%.lib: $(ENGINE_ABSTRACT_SOURCE) $(call content_stamp,engine_abstract_lib,flow/engine/abstract.tcl constraints/cti_engine_func.sdc $(ENGINE_COMMON))
-	$(call run_stage,$(ENGINE_BUILD)/logs/abstract_$*.log,flow/engine/abstract.tcl,$(ENGINE_ENV) INPUT_ODB=$< VIEW=$* OUTPUT=$@ SDC_FILE=constraints/cti_engine_func.sdc SPEF_FILE=$(ENGINE_ABSTRACT_SPEF),$(ENGINE_CPUS))
+	$(call run_stage,$(ENGINE_BUILD)/logs/abstract_$*.log,flow/engine/abstract.tcl,$(ENGINE_ENV) INPUT_ODB=$< VIEW=$* OUTPUT=$@ SDC_FILE=constraints/cti_engine_func.sdc SPEF_FILE=$(ENGINE_ABSTRACT_SPEF),$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 # Floorplan targets held to the final database, or the placed one before it
 # exists, and the flow's settings

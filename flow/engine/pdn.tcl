@@ -39,6 +39,106 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
+# Row ends out of the rails' reach
+# A row that ends against a memory keeps its rails to the row's end, but the
+# last M5 strap that they meet can lie up to a strap pitch short of it. The
+# cells beyond drew their current along the M1 and M2 rails alone: the clock
+# buffers at the east ends of the rows beside u_staging_1 stood 1.4 to 1.7 um
+# past the last via stack and gave the engine's largest VSS drop (records
+# engine-signoff-3 and engine-ir-trial-1). A placement blockage keeps every
+# cell within rail_reach of a via stack on both rails of its row.
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set reach [expr {round($rail_reach * $dbu)}]
+# Via stacks from the rails, x by the rail's y
+array set stacks {}
+foreach net {VDD VSS} {
+  set count 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M2"} continue
+      lappend stacks([expr {([$sbox yMin] + [$sbox yMax]) / 2}]) [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no via stack from the M2 rails of $net"
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set blocked_rows 0
+set blocked_length 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x_min [$box xMin]
+  set x_max [$box xMax]
+  # Each rail's reach: the union of rail_reach either side of its via stacks
+  set allowed [list [list $x_min $x_max]]
+  foreach edge [list [$box yMin] [$box yMax]] {
+    set spans {}
+    if {[info exists stacks($edge)]} {
+      foreach x $stacks($edge) {
+        if {$x >= $x_min - $reach && $x <= $x_max + $reach} {
+          lappend spans [list [expr {$x - $reach}] [expr {$x + $reach}]]
+        }
+      }
+    }
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {[llength $merged] && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+      } else {
+        lappend merged $span
+      }
+    }
+    # Intersect with what the other rail allows
+    set next {}
+    foreach a $allowed {
+      foreach b $merged {
+        set low [expr {max([lindex $a 0], [lindex $b 0])}]
+        set high [expr {min([lindex $a 1], [lindex $b 1])}]
+        if {$high > $low} {
+          lappend next [list $low $high]
+        }
+      }
+    }
+    set allowed $next
+  }
+  # Whole sites only, then block the rest of the row
+  set free {}
+  foreach span $allowed {
+    lassign $span low high
+    set low [expr {$x_min + int(ceil(double($low - $x_min) / $site_width)) * $site_width}]
+    set high [expr {$x_min + int(floor(double($high - $x_min) / $site_width)) * $site_width}]
+    if {$high > $low} {
+      lappend free [list $low $high]
+    }
+  }
+  set from $x_min
+  set row_blocked 0
+  foreach span [concat $free [list [list $x_max $x_max]]] {
+    lassign $span low high
+    if {$low > $from} {
+      odb::dbBlockage_create $block $from [$box yMin] $low [$box yMax]
+      incr blocked_length [expr {$low - $from}]
+      set row_blocked 1
+    }
+    set from [expr {max($from, $high)}]
+  }
+  incr blocked_rows $row_blocked
+}
+set report [open $::env(REPORT_DIR)/3_pdn_row_ends.txt w]
+puts $report [format "rows with cells kept within %.2f um of a via stack on both rails: %d of %d rows blocked in part, %.2f um of row blocked" \
+  $rail_reach $blocked_rows [llength [$block getRows]] [expr {double($blocked_length) / $dbu}]]
+close $report
+puts [format "row ends: %d rows blocked in part, %.2f um" $blocked_rows [expr {double($blocked_length) / $dbu}]]
+
 # Every cell and memory must reach the grid
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $::env(REPORT_DIR)/3_pdn_$net.rpt

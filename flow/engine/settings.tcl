@@ -22,7 +22,6 @@ set pin_side south
 # Layers and placement
 set top_routing_layer M6
 set placement_density 0.62
-set stage_threads 4
 
 # Power grid: strap pitches for the engine's 0.3% share of the drop
 set m5_pitch 2.16
@@ -32,6 +31,11 @@ set memory_m5_pitch 1.08
 # The cell grid stops this far from a memory, closer than the placement halo
 # so that the rail along the edge of a cut row still meets M5 straps
 set grid_halo 1.08
+
+# No cell further than this from a via stack on either rail of its row
+# (flow/engine/pdn.tcl); inside the grid the stacks of each net stand
+# every 2.16 um, so only row ends beyond the last strap are blocked
+set rail_reach 1.2
 set engine_macros {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64}
 
 # Scan chains, stitched up and down columns of this width

@@ -21,8 +21,10 @@ TOP_ENGINE_GDS ?= build/cti_engine/final.gds
 # given on make's command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# Stages run on four cores of their own
-TOP_CPUS ?= 4-7
+# Stages run on fourteen threads, pinned to cores of their own. Placement and
+# routing depend on the thread count, so it is fixed here.
+TOP_CPUS ?= 0-13
+TOP_THREADS ?= 14
 TOP_ENV := PLATFORM_DIR=$(PROJECT_ROOT)/build/platform/asap7_top REPORT_DIR=$(TOP_BUILD)/reports \
   ENGINE_LEF=$(abspath $(TOP_ENGINE_LEF)) ENGINE_LIB=$(abspath $(TOP_ENGINE_LIB))
 # Sources that every stage reads; the generated platform reaches every stage
@@ -47,7 +49,7 @@ top-reports: $(TOP_BUILD)/reports/4_place_timing.txt $(TOP_BUILD)/reports/4_plac
 # rule only runs when the content of an input has changed.
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk WORK_HOME=$(PROJECT_ROOT)/$(TOP_BUILD) \
-  PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(STAGE_THREADS) \
+  PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(TOP_THREADS) \
   TOP_RTL="$(abspath $(TOP_RTL))" DONT_USE_CELLS="$(TOP_DONT_USE)" \
   ENGINE_LEF=$(abspath $(TOP_ENGINE_LEF)) ENGINE_LIB=$(abspath $(TOP_ENGINE_LIB))
 
@@ -69,13 +71,13 @@ build/stamps/top_lef: $(TOP_ENGINE_LEF)
 # Floorplan, power grid and placement
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_SYNTH) $(call content_stamp,top_floorplan,flow/top/floorplan.tcl constraints/cti_top_func.sdc $(TOP_COMMON))
 	@mkdir -p $(TOP_BUILD)/reports
-	$(call run_stage,$(TOP_BUILD)/logs/2_floorplan.log,flow/top/floorplan.tcl,$(TOP_ENV) SYNTH_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS))
+	$(call run_stage,$(TOP_BUILD)/logs/2_floorplan.log,flow/top/floorplan.tcl,$(TOP_ENV) SYNTH_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS),$(TOP_THREADS))
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(call content_stamp,top_pdn,flow/top/pdn.tcl $(TOP_COMMON))
-	$(call run_stage,$(TOP_BUILD)/logs/3_pdn.log,flow/top/pdn.tcl,$(TOP_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS))
+	$(call run_stage,$(TOP_BUILD)/logs/3_pdn.log,flow/top/pdn.tcl,$(TOP_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS),$(TOP_THREADS))
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(call content_stamp,top_place,flow/top/place.tcl constraints/cti_top_func.sdc $(TOP_COMMON))
-	$(call run_stage,$(TOP_BUILD)/logs/4_place.log,flow/top/place.tcl,$(TOP_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_top_func.sdc,$(TOP_CPUS))
+	$(call run_stage,$(TOP_BUILD)/logs/4_place.log,flow/top/place.tcl,$(TOP_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_top_func.sdc,$(TOP_CPUS),$(TOP_THREADS))
 
 # Clock tree, global and detailed route, ECO and final views, each stage
 # timed at both corners with the engine's view of each
@@ -96,24 +98,24 @@ top-gds: $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_place.odb $(call content_stamp,top_cts,flow/top/cts.tcl $(TOP_BACK_COMMON)) \
   build/stamps/top_back_views
-	$(call run_stage,$(TOP_BUILD)/logs/4_cts.log,flow/top/cts.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS))
+	$(call run_stage,$(TOP_BUILD)/logs/4_cts.log,flow/top/cts.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS),$(TOP_THREADS))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call content_stamp,top_grt,flow/top/grt.tcl flow/top/spine.tcl $(TOP_BACK_COMMON))
-	$(call run_stage,$(TOP_BUILD)/logs/5_1_grt.log,flow/top/grt.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS))
+	$(call run_stage,$(TOP_BUILD)/logs/5_1_grt.log,flow/top/grt.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS),$(TOP_THREADS))
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call content_stamp,top_route,flow/top/route.tcl $(TOP_BACK_COMMON))
-	$(call run_stage,$(TOP_BUILD)/logs/5_2_route.log,flow/top/route.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS))
+	$(call run_stage,$(TOP_BUILD)/logs/5_2_route.log,flow/top/route.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS),$(TOP_THREADS))
 
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(call content_stamp,top_route_extract,flow/top/extract.tcl flow/top/names.tcl $(TOP_BACK_COMMON))
-	$(call run_stage,$(TOP_BUILD)/logs/5_2_route_extract.log,flow/top/extract.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_SPEF=$@ STAGE=5_2_route,$(TOP_CPUS))
+	$(call run_stage,$(TOP_BUILD)/logs/5_2_route_extract.log,flow/top/extract.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_SPEF=$@ STAGE=5_2_route,$(TOP_CPUS),$(TOP_THREADS))
 
 # The ECO stage always runs on the routed database; it keeps the database
 # unchanged when nothing fails
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(call content_stamp,top_eco,flow/top/eco.tcl flow/top/names.tcl flow/common/eco.tcl $(TOP_BACK_COMMON))
-	$(call run_stage,$(TOP_BUILD)/logs/5_3_eco.log,flow/top/eco.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< INPUT_SPEF=$(TOP_BUILD)/5_2_route.spef OUTPUT_ODB=$@,$(TOP_CPUS))
+	$(call run_stage,$(TOP_BUILD)/logs/5_3_eco.log,flow/top/eco.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< INPUT_SPEF=$(TOP_BUILD)/5_2_route.spef OUTPUT_ODB=$@,$(TOP_CPUS),$(TOP_THREADS))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_3_eco.odb $(call content_stamp,top_final,flow/top/final.tcl flow/top/names.tcl $(TOP_BACK_COMMON))
-	$(call run_stage,$(TOP_BUILD)/logs/6_final.log,flow/top/final.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_DIR=$(TOP_BUILD),$(TOP_CPUS))
+	$(call run_stage,$(TOP_BUILD)/logs/6_final.log,flow/top/final.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_DIR=$(TOP_BUILD),$(TOP_CPUS),$(TOP_THREADS))
 
 # GDS: the DEF with the kit's cells and the engine's layout merged in as
 # instances. The fakeram macros inside the engine have no layout.
@@ -134,7 +136,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TOP_EN
 
 # Reports after placement: timing at SS, global-route congestion, a picture
 $(TOP_BUILD)/reports/4_place_timing.txt: $(TOP_BUILD)/4_place.odb $(call content_stamp,top_report,flow/top/report.tcl flow/top/spine.tcl constraints/cti_top_func.sdc $(TOP_COMMON))
-	$(call run_stage,$(TOP_BUILD)/logs/4_place_report.log,flow/top/report.tcl,$(TOP_ENV) INPUT_ODB=$< SDC_FILE=constraints/cti_top_func.sdc STAGE=4_place,$(TOP_CPUS))
+	$(call run_stage,$(TOP_BUILD)/logs/4_place_report.log,flow/top/report.tcl,$(TOP_ENV) INPUT_ODB=$< SDC_FILE=constraints/cti_top_func.sdc STAGE=4_place,$(TOP_CPUS),$(TOP_THREADS))
 
 $(TOP_BUILD)/reports/4_place.png: $(TOP_BUILD)/4_place.odb flow/top/picture.tcl
 	env QT_QPA_PLATFORM=offscreen INPUT_ODB=$< OUTPUT_PNG=$@ \
@@ -153,7 +155,7 @@ top-pictures: $(TOP_BUILD)/reports/5_1_grt_congestion.png $(TOP_BUILD)/reports/f
 
 $(TOP_BUILD)/reports/%_congestion.png: $(TOP_BUILD)/%.odb flow/top/picture.tcl flow/top/settings.tcl
 	env QT_QPA_PLATFORM=offscreen VIEW=congestion PLATFORM_DIR=$(PROJECT_ROOT)/build/platform/asap7_top INPUT_ODB=$< OUTPUT_PNG=$@ \
-	  taskset -c $(TOP_CPUS) $(OPENROAD) -threads $(STAGE_THREADS) flow/top/picture.tcl > $(TOP_BUILD)/logs/$*_congestion_picture.log 2>&1 \
+	  taskset -c $(TOP_CPUS) $(OPENROAD) -threads $(TOP_THREADS) flow/top/picture.tcl > $(TOP_BUILD)/logs/$*_congestion_picture.log 2>&1 \
 	  || { tail $(TOP_BUILD)/logs/$*_congestion_picture.log; exit 1; }
 
 $(TOP_BUILD)/reports/%.png: $(TOP_BUILD)/%.odb flow/top/picture.tcl
