@@ -290,9 +290,12 @@ proc mark_clock_nets {port} {
 
 # Latency balance
 # The mean clock arrival at SS of each column's registers, of its registers
-# behind gates, and of its engines' registers (the arrival at the engine's clk
-# pin plus the middle of its view's insertion delay) are matched to the
-# latest of them all, by delay buffers ahead of each early group's root. The
+# behind gates, and of each engine's registers (the arrival at the engine's
+# clk pin plus the middle of its view's insertion delay) are matched to the
+# latest of them all, by delay buffers ahead of each early group's root. Each
+# engine is a group of its own: balanced in pairs, one per column, the eight
+# engines' registers spread over 94 ps after routing, 30 ps of it between
+# engines (record flat-timing-2). The
 # distributor's payload registers, which take the 512 ingress data inputs, are
 # clocked 25 ps ahead, inside the window that the port registers have around
 # the mean arrival: their inputs' hold checks count from the mean arrival
@@ -317,28 +320,38 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# Register clock pins below a root buffer, through buffers, inverters and
-# clock gates, the tree builder's clones of the gates included
-proc registers_below {root} {
+# The tree below a root buffer, through buffers, inverters and clock gates:
+# the register clock pins, and the clock gates met first on each branch (a
+# large gate's root reaches the gate and the tree builder's copies of it)
+proc tree_below {root} {
   set pins {}
-  set queue [list [[$root findITerm Y] getNet]]
+  set gates {}
+  set queue [list [list [[$root findITerm Y] getNet] 0]]
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue entry]
+    lassign $entry net gated
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {[regexp {^(BUF|INV)} $master]} {
-        lappend queue [[$inst findITerm Y] getNet]
+        lappend queue [list [[$inst findITerm Y] getNet] $gated]
       } elseif {[regexp {^ICG} $master] && $pin eq "CLK"} {
-        lappend queue [[$inst findITerm GCLK] getNet]
+        if {!$gated} {
+          lappend gates $inst
+        }
+        lappend queue [list [[$inst findITerm GCLK] getNet] 1]
       } elseif {$pin eq "CLK"} {
         lappend pins $iterm
       }
     }
   }
-  return $pins
+  return [list $pins $gates]
+}
+
+proc registers_below {root} {
+  return [lindex [tree_below $root] 0]
 }
 
 # Delay buffers ahead of an input pin, placed beside its cell
@@ -365,8 +378,24 @@ if {[info exists ::env(ENGINE_INSERTION)] && $::env(ENGINE_INSERTION) ne ""} {
 } else {
   set insertion [engine_insertion SS]
 }
+# The view's clock paths are written without derates, and the top's
+# constraints add their late derate to every arc of the view, as to the
+# top's own cells: the engines' registers were clocked 8 to 38 ps after the
+# mean of the top's (record flat-timing-2), of which 11 ps is the derate
+# on the view's 229 ps
+set late_derate ""
+foreach line [split [read [set stream [open $::env(SDC_FILE)]]] "\n"] {
+  if {[regexp {^\s*set_timing_derate\s+-late\s+([0-9.]+)\s*$} $line -> value]} {
+    set late_derate $value
+  }
+}
+close $stream
+if {$late_derate eq ""} {
+  error "no design-wide set_timing_derate -late in $::env(SDC_FILE)"
+}
+set insertion [expr {$insertion * $late_derate}]
 set balance [open $::env(REPORT_DIR)/4_cts_balance.txt w]
-puts $balance [format "engine insertion at SS %.1f ps" $insertion]
+puts $balance [format "engine insertion at SS %.1f ps with the late derate of %s" $insertion $late_derate]
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
   estimate_parasitics -placement
   sta::find_timing_cmd 1
@@ -384,10 +413,10 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
         lappend groups [list "column $column small gates" top [dict get $gate_roots $column] [mean_arrival $gated]]
       }
     }
-    lappend groups [list "engines $column and [expr {$column + 4}]" engines \
-      [list [dict get $engine_drivers $column] [dict get $engine_drivers [expr {$column + 4}]]] \
-      [expr {([pin_arrival [dict get $engine_pins $column]] \
-        + [pin_arrival [dict get $engine_pins [expr {$column + 4}]]]) / 2 + $insertion}]]
+    foreach engine [list $column [expr {$column + 4}]] {
+      lappend groups [list "engine $engine" engines [list [dict get $engine_drivers $engine]] \
+        [expr {[pin_arrival [dict get $engine_pins $engine]] + $insertion}]]
+    }
   }
   dict for {index entry} $large_gate_roots {
     lassign $entry root gate
@@ -459,21 +488,7 @@ dict for {index entry} $large_gate_roots {
   if {![llength $gated]} continue
   set mean [mean_arrival $gated]
   # The gate and its copies below the root, through the tree's buffers
-  set copies {}
-  set queue [list [[$root findITerm Y] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV)} $master]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend copies $inst
-      }
-    }
-  }
+  set copies [lindex [tree_below $root] 1]
   foreach copy $copies {
     set copy_net [[$copy findITerm GCLK] getNet]
     set copy_registers {}

@@ -45,9 +45,13 @@ proc eco_global_route {} {
 # input from a driver farther than eco_side_reach (um) goes through a buffer
 # beside that driver: taken directly, the far load came in after the
 # parasitics were read, repair saw no wire on those nets, and the first try
-# left them with up to 582 ps of slew and a reset path 51.5 ps short.
-# Buffers left without a load are removed.
+# left them with up to 582 ps of slew and a reset path 51.5 ps short. The
+# buffer at the driver then drove the whole way alone, and one such net of
+# 250 um on the lower layers, again new to repair, came out at 548.9 ps of
+# slew (top-route-2): further buffers now stand on the way to the copy, at
+# most eco_side_step (um) apart. Buffers left without a load are removed.
 set eco_side_reach 20.0
+set eco_side_step 60.0
 set eco_side_buffer BUFx12f_ASAP7_75t_SL
 set eco_side_count 0
 proc eco_restructure {} {
@@ -113,13 +117,18 @@ proc eco_restructure {} {
         if {$driver ne ""} {
           set from [$driver getBBox]
           set distance [expr {abs([$from xMin] - [$box xMin]) + abs([$from yMin] - [$box yMin])}]
-          if {$distance > $::eco_side_reach * [$block getDbUnitsPerMicron]} {
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_side_buffer] eco_enable_side_[incr ::eco_side_count]]
-            [$buffer findITerm A] connect $side
-            set side [odb::dbNet_create $block eco_enable_side_${::eco_side_count}_net]
-            [$buffer findITerm Y] connect $side
-            $buffer setLocation [$from xMin] [$from yMin]
-            $buffer setPlacementStatus PLACED
+          set dbu [$block getDbUnitsPerMicron]
+          if {$distance > $::eco_side_reach * $dbu} {
+            set steps [expr {int(ceil(double($distance) / ($::eco_side_step * $dbu)))}]
+            for {set step 0} {$step < $steps} {incr step} {
+              set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_side_buffer] eco_enable_side_[incr ::eco_side_count]]
+              [$buffer findITerm A] connect $side
+              set side [odb::dbNet_create $block eco_enable_side_${::eco_side_count}_net]
+              [$buffer findITerm Y] connect $side
+              $buffer setLocation [expr {[$from xMin] + round(($step / double($steps)) * ([$box xMin] - [$from xMin]))}] \
+                [expr {[$from yMin] + round(($step / double($steps)) * ([$box yMin] - [$from yMin]))}]
+              $buffer setPlacementStatus PLACED
+            }
           }
         }
         [$twin findITerm $term] connect $side
