@@ -10,8 +10,8 @@ The design is not signed off. The engine's run (engine-signoff-3) passed every c
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +10.2 ps at sign-off (engine-route-3 after its flavour-swap ECO; -38.2 ps on its extracted parasitics before the ECO); top -22.9 ps at sign-off on one endpoint of 29,342 (-29.8 ps in the flow's final report; -108.4 ps at global route, -34.0 ps after detailed route); flat over both levels -68.2 ps | engine-signoff-3, engine-route-3, top-route-1, top-signoff-1, flat-timing-1 |
-| Hold | SS and FF | sign-off timing | engine +4.6 ps at sign-off over every mode and corner (1,800 hold buffers after the tree, 140 at global route; -5.4 ps on the extracted parasitics of engine-route-3 before its ECO); top +5.0 ps at FF in the flow's final report on extracted parasitics (1,616 delay cells and buffers for hold after the tree, 37 at global route), met at sign-off in every mode and corner (top-signoff-1); flat over both levels +11.3 ps at SS and +5.0 ps at FF | engine-cts-1, engine-signoff-3, engine-route-3, top-route-1, top-signoff-1, flat-timing-1 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +10.2 ps at sign-off (engine-route-3 after its flavour-swap ECO; -38.2 ps on its extracted parasitics before the ECO); top +9.97 ps at sign-off (+14.5 ps in the flow's final report after the ECO's restructuring of a clock-gate copy's enable; -127.8 ps at global route, -104.4 ps on the extracted parasitics before the ECO); flat over both levels -1.3 ps, on one path into an engine's clock-gate enable | engine-signoff-3, engine-route-3, top-route-2, top-signoff-2, flat-timing-2 |
+| Hold | SS and FF | sign-off timing | engine +4.6 ps at sign-off over every mode and corner (1,800 hold buffers after the tree, 140 at global route; -5.4 ps on the extracted parasitics of engine-route-3 before its ECO); top +4.07 ps at sign-off over every mode and corner (1,615 delay cells and buffers for hold after the tree; +4.1 ps at FF in the flow's final report); flat over both levels +11.3 ps at SS and +4.1 ps at FF | engine-cts-1, engine-signoff-3, engine-route-3, top-route-2, top-signoff-2, flat-timing-2 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | not measured yet | |
 | Ingress input delay | 380 ps | sign-off timing | not measured yet | |
@@ -25,13 +25,13 @@ The design is not signed off. The engine's run (engine-signoff-3) passed every c
 | Engine starting utilization | 52% | sign-off placement, floorplan check | 52.00% at floorplan, 52.48% after placement | engine-place-4 |
 | Channels between engines | at most 12 um | floorplan check, own channel check | 11.880 um | top-place-3 |
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
-| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine VSS 0.381% (2.67 mV), over its share, VDD within it, fed over its M6 pins: the drop peaks at two memory clock buffers at the east end of their rows against the memory `u_staging_1`, past the rail's last via stack, and was the same before and after the tree's cells were centred on the M5 straps. Top: VDD 2.89% and VSS 2.46%, over its 1.7% share, worst at the engines' supply pins | engine-signoff-2, engine-signoff-3, top-signoff-1 |
+| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine VSS 0.381% (2.67 mV), over its share, VDD within it, fed over its M6 pins: the drop peaks at two memory clock buffers at the east end of their rows against the memory `u_staging_1`, past the rail's last via stack (41 clock cells stand more than 1.2 um from one). Top: VDD 0.55% and VSS 0.74%, within its share, with the engine's supply pins written in segments (VDD 2.89% and VSS 2.46% with whole straps) | engine-signoff-3, engine-ir-trial-1, top-signoff-1, top-signoff-2 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
 | Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed levels fail on the clock trunk's layers: beyond pin access (wires of 1 um or less within 1 um of a pin, counted apart), 304 engine trunk wires lie off M5-M6 and 442 top trunk wires off M6-M7; the global router already routes trunk nets there. Reserved M7 tracks and padding hold | engine-place-3, top-place-1, scan-shift-3 |
 | Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (routed netlists after their ECOs) | scan-shift-1, scan-shift-3 |
 | Size | about 24,000 cells per engine and 14,000 at the top (estimate) | sign-off placement | engine 33,363 placed, top 29,047 placed without engines | engine-place-4, top-place-1 |
 
-The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-3) and the top (top-signoff-1), and each item that fails or has not run stands in `signoff/pending`.
+The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-3) and the top (top-signoff-2), and each item that fails or has not run stands in `signoff/pending`.
 
 The top's scan stitching connects the engines' scan inputs, which the RTL ties low, to the top's chains. Sign-off's functional comparison (`equiv`, `rtl`) holds those 32 pins low, as it holds `scan_enable` low, since the engines' own scan multiplexers ignore them while `scan_enable` is low (`[[inserted]]` in `signoff/cti_top.toml`); the project's scan shift check flushes every chain through the engines in test mode (scan-shift-2).
 
