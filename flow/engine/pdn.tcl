@@ -71,6 +71,15 @@ foreach net {VDD VSS} {
   }
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# End caps and taps stay where they are: a blockage leaves them out
+array set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"
+      || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend fixed([$box yMin]) [list [$box xMin] [$box xMax]]
+}
 set blocked_rows 0
 set blocked_length 0
 foreach row [$block getRows] {
@@ -119,6 +128,14 @@ foreach row [$block getRows] {
     if {$high > $low} {
       lappend free [list $low $high]
     }
+  }
+  if {[info exists fixed([$box yMin])]} {
+    foreach span $fixed([$box yMin]) {
+      if {[lindex $span 1] > $x_min && [lindex $span 0] < $x_max} {
+        lappend free $span
+      }
+    }
+    set free [lsort -integer -index 0 $free]
   }
   set from $x_min
   set row_blocked 0
