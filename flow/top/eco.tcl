@@ -30,7 +30,7 @@ set eco_clock_slew 60
 proc eco_global_route {} {
   set_global_routing_layer_adjustment $::rules_signal_layers $::routing_adjustment
   set_global_routing_layer_adjustment $::rules_clock_layers $::trunk_layer_adjustment
-  global_route -allow_congestion
+  global_route -resistance_aware -allow_congestion
 }
 
 # Enable cones of the tree builder's gate copies

@@ -18,8 +18,14 @@ source $::env(PLATFORM_DIR)/rules.tcl
 set_global_routing_layer_adjustment $rules_signal_layers $routing_adjustment
 set_global_routing_layer_adjustment $rules_clock_layers $trunk_layer_adjustment
 
+# Layer assignment takes the clock nets last by default, and where the
+# spine's signals have filled M6-M7 on one edge of a clock net's route it
+# lowers that net's layers for its whole length: trunk nets came out with
+# runs of up to 191 um on M4. Resistance-aware assignment takes them
+# earlier; on this top's tree (trial on the engine's clock-tree views) the
+# guides of non-leaf clock nets below M6 fell from 1,098 to 149 um.
 pin_access
-global_route -congestion_report_file $::env(REPORT_DIR)/5_1_grt_congestion.rpt -verbose
+global_route -resistance_aware -congestion_report_file $::env(REPORT_DIR)/5_1_grt_congestion.rpt -verbose
 
 # Repair on global-route parasitics, each change routed again. Slew is held
 # 10% under its limit: 251 pins came out over it after detailed routing of
