@@ -8,8 +8,9 @@
 # its wire values and the extracted parasitics of each corner, and sets
 # eco_level, eco_hold_margin (ps), eco_slew_margin (%), eco_clock_slew (ps)
 # and filler_masters, and the procedure eco_global_route, which routes every
-# net globally with the level's layer adjustments. It may define
-# eco_restructure, which changes logic ahead of repair.
+# net globally with the level's layer adjustments. It may set
+# eco_route_all, and define eco_restructure, which changes logic ahead of
+# repair.
 
 # Worst slack (ps) over both corners, of setup (max) or hold (min)
 proc eco_worst_slack {kind} {
@@ -277,6 +278,19 @@ dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+}
+# A level may have every signal net routed again (eco_route_all), on the
+# guides of the global route above. On the engine, routing only the changed
+# nets stalled at about 2,000 markers, shorts for the most part, where the
+# slew buffers on the bank data nets stand among the memories' pins
+# (engine-route-4).
+if {[info exists eco_route_all] && $eco_route_all} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set nets [$net getName] $net
+    }
   }
 }
 puts "ECO: $changed new or resized cells, [dict size $nets] nets routed again"

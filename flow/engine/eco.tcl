@@ -23,6 +23,7 @@ set eco_level cti_engine
 set eco_slew_margin 5
 # The specification's clock slew at register clock pins (ps)
 set eco_clock_slew 60
+set eco_route_all 1
 proc eco_global_route {} {
   dict for {layers adjustment} $::routing_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment
