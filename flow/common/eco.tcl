@@ -280,11 +280,14 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
+global_route -end_incremental
 # A level may have every signal net routed again (eco_route_all), on the
 # guides of the global route above. On the engine, routing only the changed
 # nets stalled at about 2,000 markers, shorts for the most part, where the
 # slew buffers on the bank data nets stand among the memories' pins
-# (engine-route-4).
+# (engine-route-4). Their wires go only after the incremental global route,
+# which would otherwise route all of them again, alone on one thread: that
+# ran 40 minutes on the engine without an end.
 if {[info exists eco_route_all] && $eco_route_all} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -294,7 +297,6 @@ if {[info exists eco_route_all] && $eco_route_all} {
   }
 }
 puts "ECO: $changed new or resized cells, [dict size $nets] nets routed again"
-global_route -end_incremental
 
 # Detailed route of the changed nets. The router can stop with DRT-1231 on
 # a pin of an unchanged cell that a new neighbour has left without an access
