@@ -387,3 +387,23 @@ These are the runs of the flow and the testbench that decided something, with th
      - DRC pass, LVS pass
      - IR pass, 658.09 mW
      - 99d18bd
+   * - `engine-route-4 <engine-route-4.rst>`_
+     - engine
+     - rebuilt with row ends kept clear; detailed route; ECO
+     - -14.9
+     - -64.3
+     - -4.2 (FF)
+     - 0
+     - 0 router markers; first ECO route stalled at 2,022
+     - 15,728 um2 at global route, 55%
+     - e16ccde, 8c05c36, ea9b0ec
+   * - `top-route-trial-3 <top-route-trial-3.rst>`_
+     - top
+     - trial on the engine's clock-tree views: tree, global route, detailed route, ECO
+     - -55.3
+     - -413.3
+     - -1.1 (FF)
+     - 0
+     - 0 router markers; rules: 385 trunk wires off M6-M7
+     - 240,469 um2 after placement, 77%
+     - 0e21a22, 3aa4bda

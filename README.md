@@ -4,7 +4,7 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top after placement: eight engines in two mirrored rows around the spine (run top-place-2)](runs/layout.png)
 
-The design is not signed off. The engine's run (engine-signoff-3) passed every check but its VSS drop, 0.381% against the engine's 0.3% share, at clock buffers at the east end of rows whose rails stop short of the last M5 strap (engine-ir-trial-1). The top, routed again on the engine's abstract with its supply straps in segments (top-route-2), is OPEN at sign-off (top-signoff-2): 27 checks pass, setup (+10.0 ps), hold, clocks, IR, DRC, LVS, equiv and rtl among them; open are two slew pins, levels (the engine's open run) and the record row. Flat timing over both levels (flat-timing-2) misses setup by 1.3 ps and the clock skew limit at SS (113.3 ps). Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine's run (engine-signoff-3) passed every check but its VSS drop, 0.381% against the engine's 0.3% share, at clock buffers at the east end of rows whose rails stop short of the last M5 strap (engine-ir-trial-1). The top, routed again on the engine's abstract with its supply straps in segments (top-route-2), is OPEN at sign-off (top-signoff-2): 27 checks pass, setup (+10.0 ps), hold, clocks, IR, DRC, LVS, equiv and rtl among them; open are two slew pins, levels (the engine's open run) and the record row. Flat timing over both levels (flat-timing-2) misses setup by 1.3 ps and the clock skew limit at SS (113.3 ps). The engine has since been built again with its row ends kept clear of cells beyond the rails' reach, against that drop, and routed to no marker (engine-route-4); its ECO and sign-off had not finished when this was written, and the top has been tried on it only with the engine's clock-tree views (top-route-trial-3). Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
