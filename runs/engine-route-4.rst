@@ -70,3 +70,12 @@ First try: only the 292 changed nets routed again. The router stopped twice with
 The marker report of the fifth pass held 1,097 shorts, 558 end-of-line keep-outs and 224 metal spacing markers, most of them within 10 um of the east edge of ``u_bank_0`` and on the bank data nets and the new slew buffers' nets beside them (for example ``bank_data[62]`` against ``u_bank_0/net11541`` on M4). The same stall, at about 1,200 markers, ended the route ECO of engine-route-3.
 
 Second try (commit ea9b0ec): the ECO routes every signal net again on its own global route (``eco_route_all``).
+The second try routed every signal net again in 1 hour 29 minutes, over 31 passes, to no marker (26,768 markers after the first pass), with 442,600 um of wire. The final stage's report, on parasitics extracted from that route:
+
+::
+
+    cti_engine final, func mode, extracted parasitics
+    slow  setup WNS     -5.7 ps  TNS       -9.6 ps  hold WNS     16.3 ps  TNS        0.0 ps
+    fast  setup WNS    212.6 ps  TNS        0.0 ps  hold WNS     -3.3 ps  TNS      -14.4 ps
+
+The route of every net undid the repair that had been made on the old extraction. Setup still misses on the enables of the three ``u_ingress`` entry clock gates from ``reset_n`` (-5.7, -2.5 and -1.4 ps). Hold misses by 3.3 ps at FF into ``u_bank_2`` from ``u_packer/u_lines/bank_data[149]``, and 28 pins are over the slew limit, up to 410.9 ps at ``u_adder/captured_position[17]`` (D). A second ECO round on this extraction would need another route of every net, about 90 minutes, and was not started in this session. The cleaner cure is in the global-route stage: repair slew with a margin large enough that no buffer has to be added after the route. Its 15% left 129 pins over the limit here.

@@ -407,3 +407,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 router markers; rules: 385 trunk wires off M6-M7
      - 240,469 um2 after placement, 77%
      - 0e21a22, 3aa4bda
+   * - `engine-signoff-4 <engine-signoff-4.rst>`_
+     - engine
+     - full sign-off (FAIL: slack, electrical, clocks; ir only on its stale pending row)
+     - -11.1
+     - -25.6
+     - -3.3 (FF)
+     - 0
+     - DRC pass, LVS pass
+     - IR 0.208%, 80.5 mW
+     - 7d3413f

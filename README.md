@@ -4,7 +4,7 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top after placement: eight engines in two mirrored rows around the spine (run top-place-2)](runs/layout.png)
 
-The design is not signed off. The engine's run (engine-signoff-3) passed every check but its VSS drop, 0.381% against the engine's 0.3% share, at clock buffers at the east end of rows whose rails stop short of the last M5 strap (engine-ir-trial-1). The top, routed again on the engine's abstract with its supply straps in segments (top-route-2), is OPEN at sign-off (top-signoff-2): 27 checks pass, setup (+10.0 ps), hold, clocks, IR, DRC, LVS, equiv and rtl among them; open are two slew pins, levels (the engine's open run) and the record row. Flat timing over both levels (flat-timing-2) misses setup by 1.3 ps and the clock skew limit at SS (113.3 ps). The engine has since been built again with its row ends kept clear of cells beyond the rails' reach, against that drop, and routed to no marker (engine-route-4); its ECO and sign-off had not finished when this was written, and the top has been tried on it only with the engine's clock-tree views (top-route-trial-3). Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine's run (engine-signoff-3) passed every check but its VSS drop, 0.381% against the engine's 0.3% share, at clock buffers at the east end of rows whose rails stop short of the last M5 strap (engine-ir-trial-1). The top, routed again on the engine's abstract with its supply straps in segments (top-route-2), is OPEN at sign-off (top-signoff-2): 27 checks pass, setup (+10.0 ps), hold, clocks, IR, DRC, LVS, equiv and rtl among them; open are two slew pins, levels (the engine's open run) and the record row. Flat timing over both levels (flat-timing-2) misses setup by 1.3 ps and the clock skew limit at SS (113.3 ps). The engine has since been built again with its row ends kept clear of cells beyond the rails' reach (engine-route-4). Its sign-off (engine-signoff-4) reads a VSS drop of 0.208%, within the share, but it fails slack (setup -11.1 ps, hold -3.3 ps), slew (28 pins) and clocks (11 clock pins over the clock slew, port skew 0.5 ps over). Its ECO routed every net again and so undid the repair made on the old extraction. The top has been tried on this engine only with the engine's clock-tree views (top-route-trial-3). Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ The design is not signed off. The engine's run (engine-signoff-3) passed every c
 | Engine starting utilization | 52% | sign-off placement, floorplan check | 52.00% at floorplan, 52.48% after placement | engine-place-4 |
 | Channels between engines | at most 12 um | floorplan check, own channel check | 11.880 um | top-place-3 |
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
-| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine VSS 0.381% (2.67 mV), over its share, VDD within it, fed over its M6 pins: the drop peaks at two memory clock buffers at the east end of their rows against the memory `u_staging_1`, past the rail's last via stack (41 clock cells stand more than 1.2 um from one). Top: VDD 0.55% and VSS 0.74%, within its share, with the engine's supply pins written in segments (VDD 2.89% and VSS 2.46% with whole straps) | engine-signoff-3, engine-ir-trial-1, top-signoff-1, top-signoff-2 |
+| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine 0.208% (1.455 mV), within its share, with no cell more than 1.2 um from a via stack of its rails (engine-signoff-4); 0.381% on VSS before, at clock buffers at the east end of rows against the memory `u_staging_1`, past the rail's last via stack (engine-signoff-3, engine-ir-trial-1). Top: VDD 0.55% and VSS 0.74%, within its share, with the engine's supply pins written in segments (VDD 2.89% and VSS 2.46% with whole straps) | engine-signoff-3, engine-signoff-4, engine-ir-trial-1, top-signoff-1, top-signoff-2 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
 | Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed levels fail on the clock trunk's layers: beyond pin access (wires of 1 um or less within 1 um of a pin, counted apart), 304 engine trunk wires lie off M5-M6 and 442 top trunk wires off M6-M7; the global router already routes trunk nets there. Reserved M7 tracks and padding hold | engine-place-3, top-place-1, scan-shift-3 |
 | Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (routed netlists after their ECOs) | scan-shift-1, scan-shift-3 |
