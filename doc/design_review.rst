@@ -63,7 +63,7 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten pass on t
      - medium
      - The engines draw about 1.8 W/mm2. A reference case with 16 um bumps 50 um apart read 1.3% at 1.6 W/mm2, so the top's first share of 1.5% had no margin, while the engine's 0.5% was generous.
      - The 2% per rail is split 0.3% in the engine and 1.7% at the top, and the M8 and M9 straps are sized for 2 W/mm2 over the engine rows.
-     - Run engine-signoff-1: sign-off's static drop in the routed engine, fed over its M6 pins, is within 0.3% on VDD and 0.380% on VSS at a memory clock buffer, over the share. Run engine-grid-1: the drop lay in the rails between M5 straps; with M5 every 1.08 um in place of 2.16 um the placed engine's estimate fell from 2.64 to 1.46 mV (an estimate), but that grid did not route (run engine-route-2); the grid keeps 2.16 um and the clock tree's buffers and gates stand on the M5 straps. Runs engine-signoff-2 and engine-signoff-3 on that route: VSS 0.381%, still over the share, at two memory clock buffers at the east end of their rows against the memory u_staging_1, past the rail's last via stack. Run engine-ir-trial-1: 41 clock cells stand more than 1.2 um from the nearest via stack of a rail, 40 of them at the east ends of those rows; an ECO move did not route, and the engine's grid now keeps cells off such row ends by placement blockages (not yet run through sign-off). Top: run top-signoff-1 read VDD 2.89% and VSS 2.46% with each engine's M6 straps given as whole rectangles, whose current sign-off draws at their centres; run top-signoff-2, with the straps written as segments of the engine's M5 pitch, read VDD 0.55% and VSS 0.74%, within the top's 1.7%
+     - Run engine-signoff-1: sign-off's static drop in the routed engine, fed over its M6 pins, is within 0.3% on VDD and 0.380% on VSS at a memory clock buffer, over the share. Run engine-grid-1: the drop lay in the rails between M5 straps; with M5 every 1.08 um in place of 2.16 um the placed engine's estimate fell from 2.64 to 1.46 mV (an estimate), but that grid did not route (run engine-route-2); the grid keeps 2.16 um and the clock tree's buffers and gates stand on the M5 straps. Runs engine-signoff-2 and engine-signoff-3 on that route: VSS 0.381%, still over the share, at two memory clock buffers at the east end of their rows against the memory u_staging_1, past the rail's last via stack. Run engine-ir-trial-1: 41 clock cells stand more than 1.2 um from the nearest via stack of a rail, 40 of them at the east ends of those rows; an ECO move did not route, and the engine's grid now keeps cells off such row ends by placement blockages, and run engine-signoff-4 reads 0.208% (1.455 mV), within the share. Top: run top-signoff-1 read VDD 2.89% and VSS 2.46% with each engine's M6 straps given as whole rectangles, whose current sign-off draws at their centres; run top-signoff-2, with the straps written as segments of the engine's M5 pitch, read VDD 0.55% and VSS 0.74%, within the top's 1.7%
    * - DR11
      - medium
      - Every SRAM input needs 50 ps of hold at every corner. About 1,600 inputs per engine at five buffers each is about 8,000 cells, a third over the cell estimate.
