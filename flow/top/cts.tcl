@@ -200,10 +200,12 @@ dict for {column tap} $engine_taps {
 }
 dict for {column tap} $register_taps {
   set x [lindex $columns $column]
-  lassign [add_clock_buffer clock_registers_$column $trunk_buffer [expr {$x + 2}] $spine_middle $tap] inst net
-  move_loads [dict get $register_groups $column] $net
-  dict set register_roots $column $inst
-  lappend tree_nets $net
+  if {[dict exists $register_groups $column]} {
+    lassign [add_clock_buffer clock_registers_$column $trunk_buffer [expr {$x + 2}] $spine_middle $tap] inst net
+    move_loads [dict get $register_groups $column] $net
+    dict set register_roots $column $inst
+    lappend tree_nets $net
+  }
   if {[dict exists $gate_groups $column]} {
     lassign [add_clock_buffer clock_gates_$column $trunk_buffer [expr {$x - 2}] $spine_middle $tap] inst net
     move_loads [dict get $gate_groups $column] $net
@@ -405,8 +407,10 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
   # small gates, a large gate, or a column's pair of engines.
   set groups {}
   for {set column 0} {$column < 4} {incr column} {
-    lappend groups [list "column $column registers" top [dict get $register_roots $column] \
-      [mean_arrival [registers_below [dict get $register_roots $column]]]]
+    if {[dict exists $register_roots $column]} {
+      lappend groups [list "column $column registers" top [dict get $register_roots $column] \
+        [mean_arrival [registers_below [dict get $register_roots $column]]]]
+    }
     if {[dict exists $gate_roots $column]} {
       set gated [registers_below [dict get $gate_roots $column]]
       if {[llength $gated]} {
