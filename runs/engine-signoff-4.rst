@@ -16,3 +16,5 @@ What fails, each in ``signoff/pending``:
     fail slew/func/TT: 101.9 ps (at most 60), u_egress/answer_address[7]$_DFF_P_/CLK; 11 of 7203 pins over
 
 These come from the route, not from the grid. The ECO's route of every net replaced the wires on which its repair had been made (record engine-route-4). The 11 register clock pins over the clock slew limit were already over it before the ECO, and swapping their leaf buffer to SLVT did not bring them under. The other checks pass: DRC, LVS, routing, equiv, rtl, power (80.5 mW), gatesim, mutants and coverage among them.
+
+The rules report on the same database (``scripts/rules_report.sh engine``) counts 398 trunk wires off M5-M6 beyond pin access, with 1,978 pin-access shapes counted apart (304 on engine-route-3). The first ones listed are short M4 pieces of 0.1 to 0.3 um on leaf-level trunk nets (``clknet_1_1__leaf_clk``). The reserved tracks and the padding hold. The engine's global route does not use resistance-aware layer assignment yet. The ECO put 18.2% of 42,450 cells in SLVT.
