@@ -60,6 +60,10 @@ proc eco_flavour {master} {
   }
   return {}
 }
+# The cells that drive each path, and a clock gate at its end: an ICGx1's
+# enable setup time is about 57 ps at SS in RVT and 34 ps in SLVT, and
+# reset_n into the ingress entries' gates missed setup by up to 12.8 ps
+# after the other swaps (engine-route-4)
 proc eco_path_cells {paths} {
   set cells {}
   foreach path $paths {
@@ -68,6 +72,10 @@ proc eco_path_cells {paths} {
       if {[get_property $pin direction] eq "output"} {
         lappend cells {*}[get_cells -quiet -of_objects $pin]
       }
+    }
+    set end [get_cells -quiet -of_objects [get_property [lindex [get_property $path points] end] pin]]
+    if {[llength $end] && [string match ICG* [get_property $end ref_name]]} {
+      lappend cells {*}$end
     }
   }
   return [lsort -unique $cells]

@@ -5,8 +5,11 @@
 set setup_margin 10
 set hold_margin 5
 
-# Electrical repair at global route: slew held this share (%) under the limit
-set slew_margin 15
+# Electrical repair at global route: slew held this share (%) under the
+# limit. At 15%, 129 pins came out of the detailed route over it, up to 33%
+# (engine-route-4), and the ECO's buffers for them did not route among the
+# memories' pins.
+set slew_margin 25
 
 # ECO on the routed database: hold margin on extracted parasitics (ps)
 set eco_hold_margin 5

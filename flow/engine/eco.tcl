@@ -28,7 +28,7 @@ proc eco_global_route {} {
   dict for {layers adjustment} $::routing_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment
   }
-  global_route -congestion_iterations $::congestion_iterations -allow_congestion
+  global_route -resistance_aware -congestion_iterations $::congestion_iterations -allow_congestion
 }
 
 source flow/common/eco.tcl

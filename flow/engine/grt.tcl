@@ -18,8 +18,10 @@ dict for {layers adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# Resistance-aware layer assignment keeps the trunk nets on their layers,
+# as at the top (record top-route-trial-3)
 pin_access
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
+global_route -resistance_aware -congestion_iterations $congestion_iterations -allow_congestion \
   -congestion_report_file $::env(REPORT_DIR)/5_1_grt_congestion.rpt -verbose
 
 # Repair on global-route parasitics, each change routed again
