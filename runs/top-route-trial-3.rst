@@ -77,3 +77,18 @@ The detailed route reached no marker in 48 minutes, 1,309,134 um of wire. On its
 The rules report on this route (``scripts/rules_report.sh top``) counts 385 trunk wires off M6-M7 beyond pin access (442 on top-route-2, which had the default assignment), with 2,681 pin-access shapes counted apart. The first ones listed are jogs of 0.15 to 0.4 um on M4 and M5 under the spine's M6 trunk (``clock_spine_centre_clk`` at y 194.2 um); the report lists ten, and the rest were not read.
 
 The ECO's route of the 490 changed nets did not converge: its first pass left 17,282 markers and its second 8,758, and it then stopped with DRT-1231 on ``g_column[2].u_egress_stage/out_data[509]`` (SI); the repeated route's first pass left 17,609, and the trial was stopped there. The first marker report held 3,809 shorts and 2,853 end-of-line keep-outs, most of them in the middle of the spine (x 350 to 500 um, y 200 to 250 um) on the nets of new slew buffers in ``g_column[2].u_egress_stage``: as on the engine (engine-route-4), the ECO's slew buffers were placed where the route was already densest. top-route-2's ECO, on the default layer assignment and with 280 buffers, had routed clean in five passes.
+
+On the final views of engine-route-4
+------------------------------------
+
+Those views came with an engine LEF that differed from the placed engine's, so the top was synthesized and placed again (240,423 um2, 77%). Its first clock tree in the flow stopped: no register on ``clk`` stood nearest column 0, and the tree script assumed one in every column. The script now skips such a column. A scratch run of the fixed script on the same placement, four threads:
+
+::
+
+    engine insertion at SS 244.9 ps with the late derate of 1.05
+    pass 4 spread 15.6 ps
+    [INFO RSZ-0032] Inserted 1587 hold buffers.
+    worst slack max -73.16
+    worst slack min 10.02
+
+The worst path reported afterwards, on placement parasitics, runs from ``g_column[2].u_ingress_stage/out_engine[0]`` to ``g_engines_8.u_engine_6/ingress_valid`` (-48.9 ps in that report). The engine's view asks 196.9 ps of setup time at that pin. That is the engine's own path from ``ingress_valid`` into its ingress clock gates, which are clocked early. The engine's ingress budget and those gate-enable paths have to be looked at together, in the engine's next run. The -73.2 ps endpoint itself was not read.
