@@ -538,9 +538,32 @@ repair_timing -setup -repair_tns 100 -setup_margin 10
 # register's late clock, and in BUFx2 that took 3,527 cells, two thousand of
 # them packed behind the ingress pins, where the detailed router was left
 # with most of its markers; the delay cells did it with 1,228.
+#
+# Hold repair weighs a buffer's delay against the setup slack where it would
+# stand, but takes that delay from the hold corner: an HB4xp67 of 70 ps at
+# FF, 169 ps at SS, went between a column's ingress register and an inverter
+# that also feeds an engine's ingress_valid, and the engine path missed
+# setup by 48.9 ps for a hold path to the next column's register. Its check
+# against the design's worst slack did not catch it, since a worse path
+# stood elsewhere. A setup margin of 100 ps, over the SS-to-FF difference of
+# the slowest delay cell, moved the buffers off such shared stems: on the
+# engine's final views (engine-route-4) setup after this repair went from
+# -73.2 ps on three endpoints to -54.1 ps on one, with the same 1,587
+# buffers (trial for record top-route-trial-4).
+set hold_setup_margin 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_kit_dont_use
+
+# The enable logic of each gate copy that misses setup, rebuilt beside the
+# copy (flow/top/restructure.tcl): the one such path after this repair was
+# the distributor's copy, -54.1 ps from ingress_valid through two 60 ps
+# wire buffers (same trial)
+set restructure_prefix cts_enable
+source flow/top/restructure.tcl
+eco_restructure
+estimate_parasitics -placement
+repair_design
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {

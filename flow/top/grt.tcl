@@ -28,11 +28,12 @@ pin_access
 global_route -resistance_aware -congestion_report_file $::env(REPORT_DIR)/5_1_grt_congestion.rpt -verbose
 
 # Repair on global-route parasitics, each change routed again. Slew is held
-# 10% under its limit: 251 pins came out over it after detailed routing of
-# the first routed top (record top-route-1), and the ECO's new buffers did
-# not clear them all.
+# 25% under its limit: at 10%, 64 pins came out over it after detailed
+# routing of the trial top (record top-route-trial-3), and the ECO's route of
+# its new buffers in the middle of the spine did not converge (251 pins at
+# no margin, record top-route-1). The engine holds the same 25%.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -41,7 +42,8 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 5
 # Hold repair may use the kit's delay cells, as after the tree
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+# The setup margin is the clock-tree stage's (flow/top/cts.tcl)
+repair_timing -hold -hold_margin $hold_margin -setup_margin 100
 set_kit_dont_use
 global_route -start_incremental
 detailed_placement

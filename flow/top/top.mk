@@ -96,7 +96,7 @@ top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_place.odb $(call content_stamp,top_cts,flow/top/cts.tcl $(TOP_BACK_COMMON)) \
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_place.odb $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/restructure.tcl $(TOP_BACK_COMMON)) \
   build/stamps/top_back_views
 	$(call run_stage,$(TOP_BUILD)/logs/4_cts.log,flow/top/cts.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS),$(TOP_THREADS))
 
@@ -111,7 +111,7 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(call content_stamp,top
 
 # The ECO stage always runs on the routed database; it keeps the database
 # unchanged when nothing fails
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(call content_stamp,top_eco,flow/top/eco.tcl flow/top/names.tcl flow/common/eco.tcl $(TOP_BACK_COMMON))
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(call content_stamp,top_eco,flow/top/eco.tcl flow/top/names.tcl flow/top/restructure.tcl flow/common/eco.tcl $(TOP_BACK_COMMON))
 	$(call run_stage,$(TOP_BUILD)/logs/5_3_eco.log,flow/top/eco.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< INPUT_SPEF=$(TOP_BUILD)/5_2_route.spef OUTPUT_ODB=$@,$(TOP_CPUS),$(TOP_THREADS))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_3_eco.odb $(call content_stamp,top_final,flow/top/final.tcl flow/top/names.tcl $(TOP_BACK_COMMON))
