@@ -417,3 +417,23 @@ These are the runs of the flow and the testbench that decided something, with th
      - DRC pass, LVS pass
      - IR 0.208%, 80.5 mW
      - 7d3413f
+   * - `top-route-trial-4 <top-route-trial-4.rst>`_
+     - top
+     - trial on engine-route-4's final views: tree, global route, detailed route, ECO, final views
+     - +13.5
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers; rules: 317 trunk wires off M6-M7
+     - 240,955 um2, 77%
+     - 8db4971
+   * - `engine-clock-1 <engine-clock-1.rst>`_
+     - engine
+     - reading of engine-route-4's clock arrivals at its registers
+     -
+     -
+     -
+     -
+     -
+     - 100.4 ps register spread at SS
+     - database of engine-route-4 (e16ccde, 8c05c36, ea9b0ec)

@@ -310,9 +310,11 @@ puts "ECO: $changed new or resized cells, [dict size $nets] nets routed again"
 # a pin of an unchanged cell that a new neighbour has left without an access
 # point; that pin's net then loses its wire too, and the route runs again.
 proc eco_detailed_route {block} {
+  file delete $::env(REPORT_DIR)/5_3_eco_drc.rpt
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -drc_report_iter_step 1 \
+      -droute_end_iter $::eco_route_iterations -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
       return
@@ -346,17 +348,68 @@ proc eco_detailed_route {block} {
   error "the ECO route stopped on pins without an access point four times"
 }
 
+# Markers left in the router's report (0 when it wrote none)
+proc eco_markers {} {
+  set report $::env(REPORT_DIR)/5_3_eco_drc.rpt
+  if {![file exists $report]} {
+    return 0
+  }
+  return [llength [regexp -all -inline {violation type:} [exec cat $report]]]
+}
+
+# The signal nets named in the router's report
+proc eco_marker_nets {block} {
+  set nets {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $::env(REPORT_DIR)/5_3_eco_drc.rpt]] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "the router's report names net $name, which is not in the database"
+      }
+      if {![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# The route runs eco_route_iterations iterations at most. Its last ones can
+# stall on a few markers: the ECO of engine-route-5 stood at 5 to 9 markers,
+# metal spacing to the supply via stacks' M3 pads by the bottom edge, from
+# its 28th iteration to its 46th, stubborn-tile iterations of up to ten
+# minutes each, and had no end when the session stopped. The signal nets
+# named in the markers that remain lose their wires and are routed again
+# from their guides, which starts the search from new paths; three rounds.
+if {![info exists eco_route_iterations]} {
+  set eco_route_iterations 30
+}
 eco_detailed_route $block
+for {set round 1} {$round <= 3 && [eco_markers]} {incr round} {
+  set nets [eco_marker_nets $block]
+  if {![llength $nets]} {
+    break
+  }
+  puts "ECO: [eco_markers] router markers left; their [llength $nets] signal nets are routed again (round $round): [join [lmap net $nets {$net getName}] {, }]"
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  eco_detailed_route $block
+}
 if {[check_antennas -report_file $::env(REPORT_DIR)/5_3_eco_antennas.txt]} {
   repair_antennas -jumper_only
   eco_detailed_route $block
   check_antennas -report_file $::env(REPORT_DIR)/5_3_eco_antennas.txt
 }
 # The router writes its marker report only when markers remain
-set markers 0
-if {[file exists $::env(REPORT_DIR)/5_3_eco_drc.rpt]} {
-  set markers [llength [regexp -all -inline {violation type:} [exec cat $::env(REPORT_DIR)/5_3_eco_drc.rpt]]]
-}
+set markers [eco_markers]
 if {$markers} {
   error "the ECO route left $markers router markers"
 }
