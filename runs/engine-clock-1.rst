@@ -23,3 +23,23 @@ Three causes, each read on its path:
 - Within the ungated group the late end, ``u_egress/beat_instance_2[4]`` at 330.4 ps, sits under ``clkbuf_leaf_142_clk_regs`` at (112.3, 11.1) um, fed from ``clkbuf_4_4__f_clk_regs`` at (97.7, 62.4) um on a net of 22 loads; the clock takes 76 ps from the one buffer's input to the next.
 
 Without the two stray registers and the word gate's group the spread is 73.7 ps, from ``u_bounds/job_low[65]`` at 256.7 ps to ``u_egress/beat_instance_2[4]`` at 330.4 ps, read in a second pass of the same script. Fixing these needs the engine's clock tree built again, which this run did not do: the clock gates of the register tree want a leaf buffer beside them, and the branch nets want no register loads.
+
+On the clock-tree database of the engine's next run (engine-route-5, before repair, placement parasitics) the same reading gives 239.7 to 325.9 ps, 86.2 ps, with the same two stray registers earliest (239.7 and 247.1 ps) and ``u_packer/u_vertex/pending`` latest; the word gate's group lies at 270.4 to 276.8 ps there, so its lateness on engine-route-4 came with the routed wire to the gate. A scratch run of the tree stage with each clock gate clustered apart gave these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Register arrival at SS (ps)
+     - Spread (ps)
+   * - as committed
+     - 239.7 to 325.9
+     - 86.2
+   * - ``-macro_clustering_size 1``
+     - the tree builder stopped with signal 11 in ``writeClockNetsToDb``
+     -
+   * - ``-macro_clustering_size 2 -macro_clustering_max_diameter 20``
+     - 263.8 to 342.6
+     - 78.8
+
+In the second the earliest are still the two stray registers (263.8 and 271.2 ps), and the latest the registers under one leaf of the ungated tree in ``u_egress`` (``beat_instance_2``, ``beat_address_1`` and ``_2``, 342.6 ps), nine buffers deep where the earliest are seven or eight. Both ends lie in the ungated register tree, which alone spreads 78.8 ps, so clustering the gates apart does not reach them. Neither change is in the flow. What the ungated tree needs is its early leaves delayed towards the late ones after the tree is built, and the two stray registers given a leaf buffer, in the engine's next tree stage.
