@@ -43,3 +43,17 @@ On the clock-tree database of the engine's next run (engine-route-5, before repa
      - 78.8
 
 In the second the earliest are still the two stray registers (263.8 and 271.2 ps), and the latest the registers under one leaf of the ungated tree in ``u_egress`` (``beat_instance_2``, ``beat_address_1`` and ``_2``, 342.6 ps), nine buffers deep where the earliest are seven or eight. Both ends lie in the ungated register tree, which alone spreads 78.8 ps, so clustering the gates apart does not reach them. Neither change is in the flow. What the ungated tree needs is its early leaves delayed towards the late ones after the tree is built, and the two stray registers given a leaf buffer, in the engine's next tree stage.
+
+Balancing the tree after it is built
+------------------------------------
+
+A scratch run of the tree stage with ``flow/engine/balance.tcl`` sourced after the memories' clock buffers and the scan reordering, and before the strap centring: every node of the tree whose latest register below lies under the latest register of the whole tree gets a chain of BUFx2 at its input, walking top down, the chain's length rounded down at 24 ps a buffer, in three rounds against the first round's target. Four threads, the tree stage stopped before its repair.
+
+::
+
+    clock balance round 1: registers from 241.0 to 328.0 ps at SS, 200 delay buffers added
+    clock balance round 2: registers from 292.4 to 326.9 ps at SS, 245 delay buffers added
+    clock balance round 3: registers from 300.1 to 327.6 ps at SS, 51 delay buffers added
+    clock balance: registers from 303.2 to 329.6 ps at SS after 496 delay buffers
+
+The latest arrival stayed where it was and the spread went from 87.0 to 26.4 ps. The strap centring and legalization that follow moved the tree's cells and the new buffers and left 289.5 to 335.0 ps, 45.5 ps, read with the same script as above; the earliest are then ``u_packer/u_lines/vertex_line`` registers of one gated slot. A first try that took 18 ps a buffer and a new target each round chased its own overshoot, to 1,364 buffers and a latest arrival of 369.2 ps. Before the tree's repair the hold misses at SS summed to -735,357 ps against -606,629 ps without balancing, on the same hold worst of about -310 ps. The step is not in the flow: it wants to run after the strap centring and legalization, and the engine's back end to run again from its tree.

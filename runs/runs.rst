@@ -429,11 +429,11 @@ These are the runs of the flow and the testbench that decided something, with th
      - 8db4971
    * - `engine-clock-1 <engine-clock-1.rst>`_
      - engine
-     - reading of engine-route-4's clock arrivals at its registers
+     - reading of engine-route-4's clock arrivals at its registers; tree-stage trials on engine-route-5's placement
      -
      -
      -
      -
      -
-     - 100.4 ps register spread at SS
-     - database of engine-route-4 (e16ccde, 8c05c36, ea9b0ec)
+     - register spread at SS 100.4 ps routed; at the tree 86.2 ps, 45.5 ps with balancing (496 buffers)
+     - database of engine-route-4 (e16ccde, 8c05c36, ea9b0ec); trials bef9679 and the commit of ``flow/engine/balance.tcl``
