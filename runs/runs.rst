@@ -437,3 +437,23 @@ These are the runs of the flow and the testbench that decided something, with th
      -
      - register spread at SS 100.4 ps routed; at the tree 86.2 ps, 45.5 ps with balancing (496 buffers)
      - database of engine-route-4 (e16ccde, 8c05c36, ea9b0ec); trials bef9679 and the commit of ``flow/engine/balance.tcl``
+   * - `engine-route-5 <engine-route-5.rst>`_
+     - engine
+     - tree, global route, detailed route; ECO route did not converge (stopped)
+     - -26.7 routed, +15.1 after swaps (ECO estimate)
+     - -201.5 routed
+     - -2.0 (FF) routed
+     - 0
+     - 0 router markers after the detailed route; ECO route 9 to 10 markers in two tries
+     - 15,697 um2 at global route, 55%
+     - 9420d7e, f53a52d
+   * - `engine-route-6 <engine-route-6.rst>`_
+     - engine
+     - tree with balancing (run in progress)
+     - +1.5 after the tree (estimate)
+     - 0
+     - +1.9 (FF, estimate)
+     -
+     -
+     - register spread 33.7 ps at the tree; 600 delay buffers
+     - the commit of this row

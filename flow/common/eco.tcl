@@ -357,10 +357,13 @@ proc eco_markers {} {
   return [llength [regexp -all -inline {violation type:} [exec cat $report]]]
 }
 
-# The signal nets named in the router's report
+# The signal nets of the router's report: those that its markers name, and
+# those with a pin on a standard cell within eco_marker_reach (um) of a
+# marker
 proc eco_marker_nets {block} {
   set nets {}
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $::env(REPORT_DIR)/5_3_eco_drc.rpt]] {
+  set report [exec cat $::env(REPORT_DIR)/5_3_eco_drc.rpt]
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
     foreach source [regexp -all -inline {\S+} $sources] {
       if {![string match net:* $source]} continue
       set name [string range $source 4 end]
@@ -376,18 +379,51 @@ proc eco_marker_nets {block} {
       }
     }
   }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set reach [expr {round($::eco_marker_reach * $dbu)}]
+  set windows {}
+  foreach {line x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    lappend windows [list [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+      [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]]
+  }
+  if {[llength $windows] != [llength [regexp -all -inline {violation type:} $report]]} {
+    error "the router's report has a marker without a readable bbox"
+  }
+  foreach inst [$block getInsts] {
+    # A memory's outline reaches over many markers' windows, and its pins
+    # tie hundreds of nets; only its nets that a marker names are taken
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x1 y1 x2 y2
+      if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [lsearch -exact $nets $net] < 0} {
+          lappend nets $net
+        }
+      }
+      break
+    }
+  }
   return $nets
 }
 
 # The route runs eco_route_iterations iterations at most. Its last ones can
 # stall on a few markers: the ECO of engine-route-5 stood at 5 to 9 markers,
 # metal spacing to the supply via stacks' M3 pads by the bottom edge, from
-# its 28th iteration to its 46th, stubborn-tile iterations of up to ten
+# its 28th iteration to its 46th, stubborn-tile iterations of several
 # minutes each, and had no end when the session stopped. The signal nets
-# named in the markers that remain lose their wires and are routed again
-# from their guides, which starts the search from new paths; three rounds.
+# of the markers that remain lose their wires and are routed again from
+# their guides, which starts the search from new paths; three rounds. In
+# engine-route-5 a round on the ten nets that the markers named ended with
+# ten markers on the same nets, so each round also takes the signal nets of
+# every cell within eco_marker_reach of a marker.
 if {![info exists eco_route_iterations]} {
   set eco_route_iterations 30
+}
+if {![info exists eco_marker_reach]} {
+  set eco_marker_reach 1.0
 }
 eco_detailed_route $block
 for {set round 1} {$round <= 3 && [eco_markers]} {incr round} {

@@ -1,11 +1,12 @@
-# Clock balancing after the engine's tree: not yet sourced by the flow.
+# Clock balancing after the engine's tree, sourced by flow/engine/cts.tcl
+# after its strap centring and legalization; it expects $db, $block and
+# $clk_net.
 #
-# Tried on the clock-tree stage of engine-route-5 in run engine-clock-1, where
-# it took the spread of the registers' late clock arrival at SS from 86.2 ps
-# to 26.4 ps before legalization and to 45.5 ps after the tree stage's strap
-# centring and legalization, with 496 BUFx2 delay buffers. It is meant to be
-# sourced by flow/engine/cts.tcl after the strap centring and legalization,
-# in the engine's next run, which expects $db, $block and $clk_net.
+# Tried on the clock-tree stage of engine-route-5 in run engine-clock-1,
+# before the centring, where it took the spread of the registers' late clock
+# arrival at SS from 86.2 ps to 26.4 ps with 496 BUFx2 delay buffers; the
+# centring and legalization after it left 45.5 ps, hence its place after
+# them.
 #
 # Every node of the tree (buffer or clock-gate clock input, or a register
 # clock pin on a net of the tree's upper levels) whose latest register below

@@ -347,25 +347,45 @@ if {![llength $centres]} {
 set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_x [lindex [$row getOrigin] 0]
-set snapped 0
-foreach inst [lsort -unique $tree_cells] {
-  lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
-  set middle [expr {$x + $width / 2}]
-  set nearest [lindex $centres 0]
-  foreach centre $centres {
-    if {abs($centre - $middle) < abs($nearest - $middle)} {
-      set nearest $centre
+proc centre_on_straps {insts} {
+  global centres row_x site_width
+  set snapped 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set middle [expr {$x + $width / 2}]
+    set nearest [lindex $centres 0]
+    foreach centre $centres {
+      if {abs($centre - $middle) < abs($nearest - $middle)} {
+        set nearest $centre
+      }
+    }
+    set target [expr {$row_x + round(double($nearest - $width / 2 - $row_x) / $site_width) * $site_width}]
+    if {$target != $x} {
+      $inst setLocation $target $y
+      incr snapped
     }
   }
-  set target [expr {$row_x + round(double($nearest - $width / 2 - $row_x) / $site_width) * $site_width}]
-  if {$target != $x} {
-    $inst setLocation $target $y
-    incr snapped
-  }
+  return $snapped
 }
+set snapped [centre_on_straps [lsort -unique $tree_cells]]
 puts "clock cells centred on an M5 strap: $snapped of [llength [lsort -unique $tree_cells]]"
 
+detailed_placement
+
+# The tree's branches are balanced after the centring and legalization, which
+# move its cells (flow/engine/balance.tcl): engine-clock-1 found the
+# registers' late arrival spread over 86.2 ps at this point, from branches of
+# the ungated tree with different loads and wire, and two registers hung on
+# branch nets. The delay buffers then stand on the straps too.
+source flow/engine/balance.tcl
+set balance_cells {}
+foreach inst [$block getInsts] {
+  if {[string match clock_balance_* [$inst getName]]} {
+    lappend balance_cells $inst
+  }
+}
+puts "delay buffers centred on an M5 strap: [centre_on_straps $balance_cells] of [llength $balance_cells]"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

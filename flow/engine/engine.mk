@@ -82,7 +82,7 @@ $(ENGINE_BUILD)/4_place.odb: $(ENGINE_BUILD)/4_1_global_place.odb $(call content
 # stage timed at SS and FF
 ENGINE_BACK_COMMON := $(ENGINE_COMMON) flow/engine/back_end.tcl constraints/cti_engine_func.sdc
 
-$(ENGINE_BUILD)/4_cts.odb: $(ENGINE_BUILD)/4_place.odb $(call content_stamp,engine_cts,flow/engine/cts.tcl $(ENGINE_BACK_COMMON))
+$(ENGINE_BUILD)/4_cts.odb: $(ENGINE_BUILD)/4_place.odb $(call content_stamp,engine_cts,flow/engine/cts.tcl flow/engine/balance.tcl $(ENGINE_BACK_COMMON))
 	$(call run_stage,$(ENGINE_BUILD)/logs/4_cts.log,flow/engine/cts.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 $(ENGINE_BUILD)/5_1_grt.odb: $(ENGINE_BUILD)/4_cts.odb $(call content_stamp,engine_grt,flow/engine/grt.tcl flow/engine/routing.tcl $(ENGINE_BACK_COMMON))

@@ -1,0 +1,24 @@
+engine-route-6: the engine from its tree with the tree balanced
+===============================================================
+
+``make engine-synth engine-gds engine-abstract engine-reports`` at the engine's ten threads on cores 0-9, from the clock tree on, with the balancing step of ``flow/engine/balance.tcl`` sourced by the tree stage after its strap centring and legalization, and the ECO's wider rip-up of the nets round its last markers. Run in progress at this record's commit; what has finished is below.
+
+Clock tree
+----------
+
+Three minutes. The tree builder's tree is that of engine-route-5; the balancing then added 600 BUFx2 delay buffers, of which 558 were moved onto an M5 strap:
+
+::
+
+    clock cells centred on an M5 strap: 696 of 703
+    clock balance round 1: registers from 240.3 to 326.6 ps at SS, 251 delay buffers added
+    clock balance round 2: registers from 272.9 to 327.7 ps at SS, 246 delay buffers added
+    clock balance round 3: registers from 300.2 to 327.7 ps at SS, 103 delay buffers added
+    clock balance: registers from 295.9 to 327.7 ps at SS after 600 delay buffers
+    delay buffers centred on an M5 strap: 558 of 600
+    [INFO RSZ-0032] Inserted 151 hold buffers.
+    after the tree and repair
+    slow  setup WNS      1.5 ps  TNS        0.0 ps  hold WNS      6.4 ps  TNS        0.0 ps
+    fast  setup WNS    237.1 ps  TNS        0.0 ps  hold WNS      1.9 ps  TNS        0.0 ps
+
+Read on the stage's database with the script of engine-clock-1 (placement parasitics, SS), the registers' late clock arrival spans 294.7 to 328.4 ps, 33.7 ps, against 239.7 to 325.9 ps, 86.2 ps, on the same stage of engine-route-5. The earliest are now ``u_packer/u_lines/triangle_line`` registers of one gated slot and the latest ``u_packer/u_lines/bank_data``. Hold repair after the tree inserted 151 buffers, against 1,024 without balancing, and setup after the repair is +1.5 ps, against +9.8 ps.
