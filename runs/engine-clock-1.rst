@@ -56,4 +56,4 @@ A scratch run of the tree stage with ``flow/engine/balance.tcl`` sourced after t
     clock balance round 3: registers from 300.1 to 327.6 ps at SS, 51 delay buffers added
     clock balance: registers from 303.2 to 329.6 ps at SS after 496 delay buffers
 
-The latest arrival stayed where it was and the spread went from 87.0 to 26.4 ps. The strap centring and legalization that follow moved the tree's cells and the new buffers and left 289.5 to 335.0 ps, 45.5 ps, read with the same script as above; the earliest are then ``u_packer/u_lines/vertex_line`` registers of one gated slot. A first try that took 18 ps a buffer and a new target each round chased its own overshoot, to 1,364 buffers and a latest arrival of 369.2 ps. Before the tree's repair the hold misses at SS summed to -735,357 ps against -606,629 ps without balancing, on the same hold worst of about -310 ps. The step is not in the flow: it wants to run after the strap centring and legalization, and the engine's back end to run again from its tree.
+The latest arrival stayed where it was and the spread went from 87.0 to 26.4 ps. The strap centring and legalization that follow moved the tree's cells and the new buffers and left 289.5 to 335.0 ps, 45.5 ps, read with the same script as above; the earliest are then ``u_packer/u_lines/vertex_line`` registers of one gated slot. A first try that took 18 ps a buffer and a new target each round chased its own overshoot, to 1,364 buffers and a latest arrival of 369.2 ps. Before the tree's repair the hold misses at SS summed to -735,357 ps against -606,629 ps without balancing, on the same hold worst of about -310 ps. The step wanted to run after the strap centring and legalization. It has since gone into the tree stage there, and engine-route-6 reads 33.7 ps after the whole stage.

@@ -456,4 +456,14 @@ These are the runs of the flow and the testbench that decided something, with th
      -
      -
      - register spread 33.7 ps at the tree; 600 delay buffers
-     - the commit of this row
+     - 7cffd92
+   * - `top-signoff-3 <top-signoff-3.rst>`_
+     - top
+     - full sign-off of top-route-trial-4 on engine-route-4 (FAIL: electrical on a stale pending row, levels)
+     - +13.5
+     - 0
+     - +4.8
+     - 0
+     - DRC pass, LVS pass
+     - IR 0.695%, 658.6 mW
+     - 6723300

@@ -86,4 +86,8 @@ The project's flat timing script (``scripts/check_flat_timing.tcl``, SS, four th
 
 The setup miss runs from ``g_column[3].u_ingress_stage/out_engine[2]`` to the enable of ``u_engine_3/u_ingress/g_entry[3].u_gate``, the engine's early-clocked ingress gates (engine-signoff-4 misses on the same gates from ``reset_n``). With the engines balanced one by one the top's registers now lie inside the engines' range, and the skew is the engines' own: the earliest register is ``u_engine_0/u_ingress/slot_template[0][5]`` and the latest ``u_engine_5/u_ingress/template_word[66]``, the two ends that engine-clock-1 traces inside the engine.
 
-Sign-off was not run on this trial, since its engine views are not those of the committed engine flow.
+The routed layout after the ECO: the spine's cells and wires between the two rows of engines, each engine drawn as its outline.
+
+.. image:: top-route-trial-4.png
+
+Sign-off of these views, with engine-route-4 as the engine, is run top-signoff-3.
