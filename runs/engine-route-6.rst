@@ -1,7 +1,7 @@
 engine-route-6: the engine from its tree with the tree balanced
 ===============================================================
 
-``make engine-synth engine-gds engine-abstract engine-reports`` at the engine's ten threads on cores 0-9, from the clock tree on, with the balancing step of ``flow/engine/balance.tcl`` sourced by the tree stage after its strap centring and legalization, and the ECO's wider rip-up of the nets round its last markers. Run in progress at this record's commit; what has finished is below.
+``make engine-synth engine-gds engine-abstract engine-reports`` at the engine's ten threads on cores 0-9, from the clock tree on, with the balancing step of ``flow/engine/balance.tcl`` sourced by the tree stage after its strap centring and legalization, and the ECO's wider rip-up of the nets round its last markers. Run in progress: its ECO stage had begun when this record was written; what has finished is below.
 
 Clock tree
 ----------
@@ -22,3 +22,33 @@ Three minutes. The tree builder's tree is that of engine-route-5; the balancing 
     fast  setup WNS    237.1 ps  TNS        0.0 ps  hold WNS      1.9 ps  TNS        0.0 ps
 
 Read on the stage's database with the script of engine-clock-1 (placement parasitics, SS), the registers' late clock arrival spans 294.7 to 328.4 ps, 33.7 ps, against 239.7 to 325.9 ps, 86.2 ps, on the same stage of engine-route-5. The earliest are now ``u_packer/u_lines/triangle_line`` registers of one gated slot and the latest ``u_packer/u_lines/bank_data``. Hold repair after the tree inserted 151 buffers, against 1,024 without balancing, and setup after the repair is +1.5 ps, against +9.8 ps.
+
+Global route
+------------
+
+No overflow (27.13% usage), 506,898 um. Repair on its parasitics found 950 slew violations and inserted 1,377 buffers in 590 nets, resized 704 cells and inserted 664 hold buffers:
+
+::
+
+    cti_engine 5_1_grt, global-route parasitics
+    slow  setup WNS      5.9 ps  TNS        0.0 ps  hold WNS      5.8 ps  TNS        0.0 ps
+    fast  setup WNS    227.5 ps  TNS        0.0 ps  hold WNS     -4.3 ps  TNS      -13.3 ps
+
+Detailed route
+--------------
+
+No marker after 17 passes, 1 hour 14 minutes, 442,609 um:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 26979.
+    ...
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+    cti_engine before the ECO, func mode, extracted parasitics
+    slow  setup WNS    -39.1 ps  TNS     -744.6 ps  hold WNS     -2.9 ps  TNS       -2.9 ps
+    fast  setup WNS    204.2 ps  TNS        0.0 ps  hold WNS     -5.4 ps  TNS      -87.0 ps
+    ECO: worst setup slack -39.1 ps, worst hold slack -5.4 ps, 58 pins over their slew limit
+    ECO: 0 register clock pins over 60 ps at SS
+
+Read with the script of engine-clock-1 on the routed database and its extraction (SS), the registers' late clock arrival spans 298.0 to 353.8 ps, 55.8 ps, against 100.4 ps on engine-route-4's final database. The earliest are ``u_adder/g_axis[1].u_add`` registers of the ungated tree, the latest the registers behind ``u_ingress/g_entry[3].u_gate`` (318.7 to 353.8 ps). No register clock pin is over 60 ps at SS, where engine-route-5 had one.

@@ -449,13 +449,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - 9420d7e, f53a52d
    * - `engine-route-6 <engine-route-6.rst>`_
      - engine
-     - tree with balancing (run in progress)
-     - +1.5 after the tree (estimate)
+     - tree with balancing, global route, detailed route (ECO in progress)
+     - -39.1 routed
+     - -744.6 routed
+     - -5.4 (FF) routed
      - 0
-     - +1.9 (FF, estimate)
-     -
-     -
-     - register spread 33.7 ps at the tree; 600 delay buffers
+     - 0 router markers after 17 passes
+     - register spread 33.7 ps at the tree, 55.8 ps routed; 600 delay buffers
      - 7cffd92
    * - `top-signoff-3 <top-signoff-3.rst>`_
      - top

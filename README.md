@@ -4,7 +4,7 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top after placement: eight engines in two mirrored rows around the spine (run top-place-2)](runs/layout.png)
 
-The design is not signed off. The latest run of each level: the engine's sign-off on engine-route-4 (engine-signoff-4) passes 23 checks, the VSS drop of 0.208% among them, and fails slack (setup -11.1 ps, hold -3.3 ps), slew (28 pins) and clocks (11 clock pins over the clock slew, port skew 0.5 ps over). The top, built from its tree on that engine's final views (top-route-trial-4), passes 27 checks at sign-off (top-signoff-3), setup +13.5 ps, hold +4.8 ps, IR 0.695%, DRC and LVS among them; it fails levels, since the engine's run fails, and its record row is open. That top was built at five threads, not the flow's pinned fourteen. Flat timing over that pair (top-route-trial-4, on the flows' extraction) misses setup by 12.3 ps and the 100 ps skew limit at 113.2 ps, and the engines' own register spread is the cause (engine-clock-1). The engine's next run, engine-route-5, routed to no marker but its ECO route stalled at about ten markers among the ingress hold buffers by the bottom edge. The run after it, engine-route-6, balances the engine's tree (33.7 ps of register spread at the tree against 86.2 ps) and was still routing at this commit. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The latest run of each level: the engine's sign-off on engine-route-4 (engine-signoff-4) passes 23 checks, the VSS drop of 0.208% among them, and fails slack (setup -11.1 ps, hold -3.3 ps), slew (28 pins) and clocks (11 clock pins over the clock slew, port skew 0.5 ps over). The top, built from its tree on that engine's final views (top-route-trial-4), passes 27 checks at sign-off (top-signoff-3), setup +13.5 ps, hold +4.8 ps, IR 0.695%, DRC and LVS among them; it fails levels, since the engine's run fails, and its record row is open. That top was built at five threads, not the flow's pinned fourteen. Flat timing over that pair (top-route-trial-4, on the flows' extraction) misses setup by 12.3 ps and the 100 ps skew limit at 113.2 ps, and the engines' own register spread is the cause (engine-clock-1). The engine's next run, engine-route-5, routed to no marker but its ECO route stalled at about ten markers among the ingress hold buffers by the bottom edge. The run after it, engine-route-6, balances the engine's tree (33.7 ps of register spread at the tree against 86.2 ps) routed to no marker, with 55.8 ps of register spread on its extraction (100.4 ps on engine-route-4), and was in its ECO at this commit. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
