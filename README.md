@@ -20,7 +20,7 @@ The design is not signed off. The latest run of each level: the engine's sign-of
 | Ingress ports to engine buffer | at most 6 cycles | RTL assertions, testbench | `c + 3` for column `c`, at most 6 | bench-1 |
 | Output-bank read to egress ports | at most 8 cycles | RTL assertions, testbench | `6 - c` for column `c`, at most 6 | bench-1 |
 | Arena pointer update | one cycle on registered requests | testbench (back-to-back grants) | one cycle, `+test=back_to_back` passes | bench-1 |
-| Clock skew, flat over both levels | at most 100 ps | own flat timing script | flat 113.2 ps at SS over 65,831 registers on top-route-trial-4 with engine-route-4 (flows' extraction), over the limit; 113.3 ps in flat-timing-2. The engines' registers alone spread 113.3 ps there, each engine 100.4 ps: two registers on branch nets of its tree are earliest and the registers behind `u_ingress/u_word_gate`, 81 um from its leaf buffer, latest. Balancing the engine's tree after it is built gives 33.7 ps at the tree (estimate, not yet routed); the top's own registers spread 82.4 ps at sign-off | top-route-trial-4, flat-timing-2, engine-clock-1, engine-route-6, top-signoff-3 |
+| Clock skew, flat over both levels | at most 100 ps | own flat timing script | flat 113.2 ps at SS over 65,831 registers on top-route-trial-4 with engine-route-4 (flows' extraction), over the limit; 113.3 ps in flat-timing-2. The engines' registers alone spread 113.3 ps there, each engine 100.4 ps: two registers on branch nets of its tree are earliest and the registers behind `u_ingress/u_word_gate`, 81 um from its leaf buffer, latest. Balancing the engine's tree after it is built gives 33.7 ps at the tree (estimate) and 55.8 ps on its routed extraction before the ECO; the top's own registers spread 82.4 ps at sign-off | top-route-trial-4, flat-timing-2, engine-clock-1, engine-route-6, top-signoff-3 |
 | SLVT share | at most 35% of cells at each level | own script | engine 20.4%, top 15.8% on the final databases | scan-shift-3 |
 | Engine starting utilization | 52% | sign-off placement, floorplan check | 52.00% at floorplan, 52.48% after placement | engine-place-4 |
 | Channels between engines | at most 12 um | floorplan check, own channel check | 11.880 um | top-place-3 |
