@@ -52,3 +52,17 @@ No marker after 17 passes, 1 hour 14 minutes, 442,609 um:
     ECO: 0 register clock pins over 60 ps at SS
 
 Read with the script of engine-clock-1 on the routed database and its extraction (SS), the registers' late clock arrival spans 298.0 to 353.8 ps, 55.8 ps, against 100.4 ps on engine-route-4's final database. The earliest are ``u_adder/g_axis[1].u_add`` registers of the ungated tree, the latest the registers behind ``u_ingress/g_entry[3].u_gate`` (318.7 to 353.8 ps). No register clock pin is over 60 ps at SS, where engine-route-5 had one.
+
+ECO (in progress)
+-----------------
+
+::
+
+    ECO: 471 flavour swaps; worst setup slack 11.2 ps, worst hold slack -1.0 ps, 37 pins over their slew limit, SLVT 18.0% of 42492 cells
+    [INFO RSZ-0038] Inserted 38 buffers in 35 nets.
+    [INFO RSZ-0032] Inserted 20 hold buffers.
+    ECO: 59 new or resized cells, 40400 nets routed again
+    [INFO DRT-0199]   Number of violations = 27473.
+    [INFO DRT-0199]   Number of violations = 8262.
+
+The swaps took setup from -39.1 to +11.2 ps. Its route of every net was in its second pass when the session ended.
