@@ -517,3 +517,13 @@ These are the runs of the flow and the testbench that decided something, with th
      -
      - flat skew 98.6 ps at SS, 84.7 ps at FF; SLVT 19.8% and 15.9%
      - d8342a5
+   * - `top-eco-trial-1 <top-eco-trial-1.rst>`_
+     - top
+     - scratch second ECO round on top-route-3's ECO database, and the engines' reset paths
+     - +13.0
+     - 0
+     - +5.1 (FF, ECO's own)
+     - 0
+     - no wire changed
+     - 5 flavour swaps
+     - working tree of the next commit, on top-route-3 (d8342a5)

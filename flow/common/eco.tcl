@@ -9,8 +9,14 @@
 # eco_level, eco_hold_margin (ps), eco_slew_margin (%), eco_clock_slew (ps)
 # and filler_masters, and the procedure eco_global_route, which routes every
 # net globally with the level's layer adjustments. It may set
-# eco_route_all or eco_keep_wires, and define eco_restructure, which changes
-# logic ahead of repair.
+# eco_route_all, eco_keep_wires, eco_resize_drivers or eco_fall_back, and
+# define eco_restructure, which changes logic ahead of repair.
+#
+# A second round (ECO_ROUND=2) runs on the first round's database and its
+# own extraction, and only swaps flavours: no cell moves and no wire
+# changes. It takes what the first round's route leaves, which the first
+# round cannot see (top-route-3 missed hold by 0.7 ps on one input after
+# its route of every net). ECO_STAGE names its reports.
 
 # Worst slack (ps) over both corners, of setup (max) or hold (min)
 proc eco_worst_slack {kind} {
@@ -34,10 +40,20 @@ proc eco_clock_slew_pins {} {
   return $pins
 }
 
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 2} {
+  set eco_keep_wires 1
+  set eco_resize_drivers 0
+  puts "ECO: round 2, on the first round's routed database and its extraction; flavour swaps only"
+} elseif {$eco_round != 1} {
+  error "ECO_ROUND is $eco_round; the flow knows rounds 1 and 2"
+}
+
 # Hold is kept to the margin, since flat timing across the hierarchy reads a
 # block's hold a few picoseconds worse than the block alone
 set block [ord::get_db_block]
-timing_summary $::env(REPORT_DIR)/5_3_eco_before.txt "$eco_level before the ECO, func mode, extracted parasitics"
+timing_summary $::env(REPORT_DIR)/${eco_stage}_before.txt "$eco_level before the ECO, func mode, extracted parasitics"
 set slew_misses [sta::max_slew_violation_count]
 set setup [eco_worst_slack max]
 set hold [eco_worst_slack min]
@@ -124,8 +140,8 @@ for {set round 1} {$round <= 4} {incr round} {
   incr swaps $count
   if {!$count} break
 }
-# Slew: the driver of each pin over its limit to SLVT
-for {set round 1} {$round <= 3} {incr round} {
+# Drivers of the pins over their slew limit
+proc eco_slew_drivers {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
@@ -136,8 +152,12 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend drivers {*}[get_cells -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
     }
   }
+  return [lsort -unique $drivers]
+}
+# Slew: the driver of each pin over its limit to SLVT
+for {set round 1} {$round <= 3} {incr round} {
   set count 0
-  foreach cell [lsort -unique $drivers] {
+  foreach cell [eco_slew_drivers] {
     incr count [eco_swap $cell SL]
   }
   incr swaps $count
@@ -191,7 +211,7 @@ if {$clock_slew_pins} {
 }
 lassign $eco_slvt slvt cells
 puts "ECO: $swaps flavour swaps; worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps, $slew_misses pins over their slew limit, SLVT [format %.1f [expr {100.0 * $slvt / $cells}]]% of $cells cells"
-timing_summary $::env(REPORT_DIR)/5_3_eco_swapped.txt "$eco_level after the ECO's flavour swaps, func mode, extracted parasitics"
+timing_summary $::env(REPORT_DIR)/${eco_stage}_swapped.txt "$eco_level after the ECO's flavour swaps, func mode, extracted parasitics"
 if {$setup >= 0 && $hold >= 0 && $slew_misses == 0} {
   if {$hold < $eco_hold_margin} {
     puts "ECO: hold is met but [format %.1f [expr {$eco_hold_margin - $hold}]] ps short of its margin; no cell is added for that, since the routed database's wires stay as they are only without new cells"
@@ -206,6 +226,17 @@ if {$setup >= 0 && $hold >= 0 && $slew_misses == 0} {
 if {[info exists eco_keep_wires] && $eco_keep_wires} {
   puts "ECO: the routed wires are kept, and what the swaps leave goes to sign-off: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slew_misses pins over their slew limit"
   write_db $::env(OUTPUT_ODB)
+  exit
+}
+
+# The database after the swaps alone, which a failed repair keeps, and a
+# failed route too where the level sets eco_fall_back
+set swapped_odb [file rootname $::env(OUTPUT_ODB)]_swapped.odb
+write_db $swapped_odb
+proc eco_keep_swapped {reason} {
+  puts "ECO FAILED: $reason; the database after the flavour swaps alone is kept, with its routed wires"
+  file copy -force $::swapped_odb $::env(OUTPUT_ODB)
+  file mtime $::env(OUTPUT_ODB) [clock seconds]
   exit
 }
 
@@ -238,15 +269,59 @@ global_route -start_incremental
 if {[llength [info procs eco_restructure]]} {
   eco_restructure
 }
+# Drivers of the pins over the slew limit go one drive strength up in their
+# own flavour, a round at a time, before repair adds any buffer
+# (eco_resize_drivers). A larger driver moves only itself and its
+# neighbours, where a buffer stands on the wire's way: on the engine, the
+# long two-pin nets of small gates by the bottom edge would get buffers in
+# the patch where new cells have not routed (engine-route-6).
+# The next larger cell of the same function and flavour, or "" at the
+# largest. Scan flops count, though the kit's list bars them from repair's
+# own choice: a scan flop resized in place keeps its scan connections.
+proc eco_larger_master {master} {
+  if {![regexp {^(.+?)x(p?[0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> function drive fast tag]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set best ""
+  foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$tag] {
+    set name [get_name $cell]
+    if {![regexp "^${function}x(p?\[0-9\]+)f?_ASAP7_75t_${tag}\$" $name]} continue
+    if {[get_property $cell dont_use] && $function ne "SDFH"} continue
+    set cell_area [get_property $cell area]
+    if {$cell_area <= $area} continue
+    if {$best eq "" || $cell_area < [lindex $best 1]} {
+      set best [list $name $cell_area]
+    }
+  }
+  return [lindex $best 0]
+}
+proc eco_resize_slew {} {
+  set resized 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set count 0
+    foreach cell [eco_slew_drivers] {
+      set larger [eco_larger_master [get_property $cell ref_name]]
+      if {$larger ne ""} {
+        replace_cell $cell $larger
+        incr count
+      }
+    }
+    incr resized $count
+    if {!$count} break
+  }
+  puts "ECO: $resized driver resizes for slew; [sta::max_slew_violation_count] pins over their slew limit remain for repair"
+}
+
 if {[catch {
+  if {[info exists eco_resize_drivers] && $eco_resize_drivers} {
+    eco_resize_slew
+  }
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 } message]} {
-  puts "ECO FAILED: repair stopped ($message), the routed database is kept as it is"
-  file copy -force $::env(INPUT_ODB) $::env(OUTPUT_ODB)
-  file mtime $::env(OUTPUT_ODB) [clock seconds]
-  exit
+  eco_keep_swapped "repair stopped ($message)"
 }
 
 # Only new and resized cells may move while the placement is made legal
@@ -259,10 +334,30 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set places {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+# How far legalisation moved the resized cells (um)
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set moved 0
+set farthest 0.0
+dict for {name place} $places {
+  set inst [$block findInst $name]
+  lassign $place x y
+  lassign [$inst getLocation] x2 y2
+  if {$x != $x2 || $y != $y2} {
+    incr moved
+    set farthest [expr {max($farthest, (abs($x2 - $x) + abs($y2 - $y)) / double($dbu))}]
+  }
+}
+puts "ECO: legalisation moved $moved cells that stood before the repair, the farthest by [format %.2f $farthest] um"
 # New cells join the supply nets before the route, as after repair in the
 # global-route stage: the router reads an unconnected supply pin on a rail
 # or a strap's via as a short
@@ -318,10 +413,10 @@ puts "ECO: $changed new or resized cells, [dict size $nets] nets routed again"
 # a pin of an unchanged cell that a new neighbour has left without an access
 # point; that pin's net then loses its wire too, and the route runs again.
 proc eco_detailed_route {block} {
-  file delete $::env(REPORT_DIR)/5_3_eco_drc.rpt
+  file delete $::env(REPORT_DIR)/${::eco_stage}_drc.rpt
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -drc_report_iter_step 1 \
+    set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/${::eco_stage}_drc.rpt -drc_report_iter_step 1 \
       -droute_end_iter $::eco_route_iterations -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
@@ -358,7 +453,7 @@ proc eco_detailed_route {block} {
 
 # Markers left in the router's report (0 when it wrote none)
 proc eco_markers {} {
-  set report $::env(REPORT_DIR)/5_3_eco_drc.rpt
+  set report $::env(REPORT_DIR)/${::eco_stage}_drc.rpt
   if {![file exists $report]} {
     return 0
   }
@@ -370,7 +465,7 @@ proc eco_markers {} {
 # marker
 proc eco_marker_nets {block} {
   set nets {}
-  set report [exec cat $::env(REPORT_DIR)/5_3_eco_drc.rpt]
+  set report [exec cat $::env(REPORT_DIR)/${::eco_stage}_drc.rpt]
   foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
     foreach source [regexp -all -inline {\S+} $sources] {
       if {![string match net:* $source]} continue
@@ -433,7 +528,17 @@ if {![info exists eco_route_iterations]} {
 if {![info exists eco_marker_reach]} {
   set eco_marker_reach 1.0
 }
-eco_detailed_route $block
+# A level that sets eco_fall_back keeps the database after the swaps alone
+# when the route stops or leaves markers
+proc eco_route_failed {message} {
+  if {[info exists ::eco_fall_back] && $::eco_fall_back} {
+    eco_keep_swapped $message
+  }
+  error $message
+}
+if {[catch {eco_detailed_route $block} message]} {
+  eco_route_failed $message
+}
 for {set round 1} {$round <= 3 && [eco_markers]} {incr round} {
   set nets [eco_marker_nets $block]
   if {![llength $nets]} {
@@ -445,25 +550,29 @@ for {set round 1} {$round <= 3 && [eco_markers]} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  eco_detailed_route $block
+  if {[catch {eco_detailed_route $block} message]} {
+    eco_route_failed $message
+  }
 }
-if {[check_antennas -report_file $::env(REPORT_DIR)/5_3_eco_antennas.txt]} {
+if {[check_antennas -report_file $::env(REPORT_DIR)/${eco_stage}_antennas.txt]} {
   repair_antennas -jumper_only
-  eco_detailed_route $block
-  check_antennas -report_file $::env(REPORT_DIR)/5_3_eco_antennas.txt
+  if {[catch {eco_detailed_route $block} message]} {
+    eco_route_failed $message
+  }
+  check_antennas -report_file $::env(REPORT_DIR)/${eco_stage}_antennas.txt
 }
 # The router writes its marker report only when markers remain
 set markers [eco_markers]
 if {$markers} {
-  error "the ECO route left $markers router markers"
+  eco_route_failed "the ECO route left $markers router markers"
 }
 filler_placement $filler_masters
 global_connect
 if {[catch {check_placement -verbose} message]} {
-  error "placement is not legal: $message"
+  eco_route_failed "placement is not legal: $message"
 }
 if {![design_is_routed]} {
-  error "the design has unrouted nets"
+  eco_route_failed "the design has unrouted nets"
 }
 
 write_db $::env(OUTPUT_ODB)

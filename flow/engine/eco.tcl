@@ -26,12 +26,22 @@ set eco_level cti_engine
 set eco_slew_margin 5
 # The specification's clock slew at register clock pins (ps)
 set eco_clock_slew 60
-set eco_route_all 1
-# The routed wires stay after the flavour swaps, and no cell is added. The
-# route of every net after new cells ended on 1 to 10 markers in two runs,
-# each time by the bottom edge, where the ingress hold buffers stand among
-# the supply via stacks (engine-route-5, engine-route-6).
-set eco_keep_wires 1
+# Drivers of the pins over the slew limit are resized before repair adds a
+# buffer, and only the nets of new and resized cells are routed again. The
+# route of every net after 38 slew buffers and 20 hold buffers ended on 1
+# to 10 markers in two runs, each time by the bottom edge, where the
+# ingress hold buffers stand among the supply via stacks (engine-route-5,
+# engine-route-6); that ECO timed the port budgets against another
+# reference register than sign-off, which the SDC read after the
+# parasitics now avoids. Routing only the changed nets stalled at about
+# 2,000 markers in engine-route-4, after slew buffers on the bank data nets
+# among the memories' pins; the slew misses of engine-signoff-5 are 37
+# pins, most on long nets of small gates. Where the route stops or leaves
+# markers, the database after the flavour swaps alone is kept
+# (eco_fall_back), with its wires.
+set eco_resize_drivers 1
+set eco_route_all 0
+set eco_fall_back 1
 proc eco_global_route {} {
   dict for {layers adjustment} $::routing_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment

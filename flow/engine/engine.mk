@@ -42,7 +42,7 @@ engine-place: $(ENGINE_BUILD)/4_place.odb
 engine-cts: $(ENGINE_BUILD)/4_cts.odb
 engine-grt: $(ENGINE_BUILD)/5_1_grt.odb
 engine-route: $(ENGINE_BUILD)/5_2_route.odb
-engine-eco: $(ENGINE_BUILD)/5_3_eco.odb
+engine-eco: $(ENGINE_BUILD)/5_4_eco.odb
 engine-final: $(ENGINE_BUILD)/final.odb
 engine-gds: $(ENGINE_BUILD)/final.gds
 engine-reports: $(ENGINE_BUILD)/reports/4_place_timing.txt $(ENGINE_BUILD)/reports/4_place_ir.txt
@@ -99,7 +99,15 @@ $(ENGINE_BUILD)/5_2_route.spef: $(ENGINE_BUILD)/5_2_route.odb $(call content_sta
 $(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_2_route.odb $(ENGINE_BUILD)/5_2_route.spef $(call content_stamp,engine_eco,flow/engine/eco.tcl flow/common/eco.tcl flow/engine/routing.tcl $(ENGINE_BACK_COMMON))
 	$(call run_stage,$(ENGINE_BUILD)/logs/5_3_eco.log,flow/engine/eco.tcl,$(ENGINE_ENV) INPUT_ODB=$< INPUT_SPEF=$(ENGINE_BUILD)/5_2_route.spef OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
-$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/5_3_eco.odb $(call content_stamp,engine_final,flow/engine/final.tcl $(ENGINE_BACK_COMMON))
+# Second ECO round, on the first round's database and its own extraction:
+# flavour swaps only, for what the first round's route left
+$(ENGINE_BUILD)/5_3_eco.spef: $(ENGINE_BUILD)/5_3_eco.odb $(call content_stamp,engine_eco_extract,flow/engine/extract.tcl $(ENGINE_BACK_COMMON))
+	$(call run_stage,$(ENGINE_BUILD)/logs/5_3_eco_extract.log,flow/engine/extract.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_SPEF=$@ SDC_FILE=constraints/cti_engine_func.sdc STAGE=5_3_eco,$(ENGINE_CPUS),$(ENGINE_THREADS))
+
+$(ENGINE_BUILD)/5_4_eco.odb: $(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BUILD)/5_3_eco.spef $(call content_stamp,engine_eco2,flow/engine/eco.tcl flow/common/eco.tcl flow/engine/routing.tcl $(ENGINE_BACK_COMMON))
+	$(call run_stage,$(ENGINE_BUILD)/logs/5_4_eco.log,flow/engine/eco.tcl,$(ENGINE_ENV) INPUT_ODB=$< INPUT_SPEF=$(ENGINE_BUILD)/5_3_eco.spef OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc ECO_ROUND=2 ECO_STAGE=5_4_eco,$(ENGINE_CPUS),$(ENGINE_THREADS))
+
+$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/5_4_eco.odb $(call content_stamp,engine_final,flow/engine/final.tcl $(ENGINE_BACK_COMMON))
 	$(call run_stage,$(ENGINE_BUILD)/logs/6_final.log,flow/engine/final.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_DIR=$(ENGINE_BUILD) SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 # GDS: the final DEF with the kit's cells merged in as instances. The

@@ -5,6 +5,7 @@
 source flow/common/kit.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
+source flow/top/margins.tcl
 require_env {PLATFORM_DIR INPUT_ODB OUTPUT_ODB SDC_FILE ENGINE_LIB_SS ENGINE_LIB_FF REPORT_DIR}
 
 read_db $::env(INPUT_ODB)
@@ -530,6 +531,7 @@ write_db [file rootname $::env(OUTPUT_ODB)]_tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+set_engine_reset_margin
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 10

@@ -3,6 +3,7 @@
 source flow/common/kit.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
+source flow/top/margins.tcl
 source flow/top/names.tcl
 require_env {PLATFORM_DIR INPUT_ODB INPUT_SPEF OUTPUT_ODB SDC_FILE ENGINE_LIB_SS ENGINE_LIB_FF REPORT_DIR}
 
@@ -21,6 +22,7 @@ foreach corner {slow fast} {
 # from the register nearest the mean clock arrival as timed when it is read
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+set_engine_reset_margin
 
 set eco_level cti_top
 # Slew repair on extracted parasitics holds this share (%) under the limit.

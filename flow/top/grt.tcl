@@ -4,6 +4,7 @@
 source flow/common/kit.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
+source flow/top/margins.tcl
 source flow/top/spine.tcl
 require_env {PLATFORM_DIR INPUT_ODB OUTPUT_ODB SDC_FILE ENGINE_LIB_SS ENGINE_LIB_FF REPORT_DIR}
 
@@ -12,6 +13,7 @@ read_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+set_engine_reset_margin
 set_top_rc
 set_kit_dont_use
 source $::env(PLATFORM_DIR)/rules.tcl

@@ -92,15 +92,15 @@ build/stamps/top_back_views: $(TOP_BACK_VIEWS)
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
-top-eco: $(TOP_BUILD)/5_3_eco.odb
+top-eco: $(TOP_BUILD)/5_4_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_place.odb $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/restructure.tcl $(TOP_BACK_COMMON)) \
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_place.odb $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/restructure.tcl flow/top/margins.tcl $(TOP_BACK_COMMON)) \
   build/stamps/top_back_views
 	$(call run_stage,$(TOP_BUILD)/logs/4_cts.log,flow/top/cts.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS),$(TOP_THREADS))
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call content_stamp,top_grt,flow/top/grt.tcl flow/top/spine.tcl $(TOP_BACK_COMMON))
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call content_stamp,top_grt,flow/top/grt.tcl flow/top/spine.tcl flow/top/margins.tcl $(TOP_BACK_COMMON))
 	$(call run_stage,$(TOP_BUILD)/logs/5_1_grt.log,flow/top/grt.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_ODB=$@,$(TOP_CPUS),$(TOP_THREADS))
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call content_stamp,top_route,flow/top/route.tcl $(TOP_BACK_COMMON))
@@ -111,10 +111,18 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(call content_stamp,top
 
 # The ECO stage always runs on the routed database; it keeps the database
 # unchanged when nothing fails
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(call content_stamp,top_eco,flow/top/eco.tcl flow/top/names.tcl flow/top/restructure.tcl flow/common/eco.tcl $(TOP_BACK_COMMON))
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(call content_stamp,top_eco,flow/top/eco.tcl flow/top/names.tcl flow/top/restructure.tcl flow/common/eco.tcl flow/top/margins.tcl $(TOP_BACK_COMMON))
 	$(call run_stage,$(TOP_BUILD)/logs/5_3_eco.log,flow/top/eco.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< INPUT_SPEF=$(TOP_BUILD)/5_2_route.spef OUTPUT_ODB=$@,$(TOP_CPUS),$(TOP_THREADS))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_3_eco.odb $(call content_stamp,top_final,flow/top/final.tcl flow/top/names.tcl $(TOP_BACK_COMMON))
+# Second ECO round, on the first round's database and its own extraction:
+# flavour swaps only, for what the first round's route left
+$(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb $(call content_stamp,top_eco_extract,flow/top/extract.tcl flow/top/names.tcl $(TOP_BACK_COMMON))
+	$(call run_stage,$(TOP_BUILD)/logs/5_3_eco_extract.log,flow/top/extract.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_SPEF=$@ STAGE=5_3_eco,$(TOP_CPUS),$(TOP_THREADS))
+
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(call content_stamp,top_eco2,flow/top/eco.tcl flow/top/names.tcl flow/top/restructure.tcl flow/common/eco.tcl flow/top/margins.tcl $(TOP_BACK_COMMON))
+	$(call run_stage,$(TOP_BUILD)/logs/5_4_eco.log,flow/top/eco.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< INPUT_SPEF=$(TOP_BUILD)/5_3_eco.spef OUTPUT_ODB=$@ ECO_ROUND=2 ECO_STAGE=5_4_eco,$(TOP_CPUS),$(TOP_THREADS))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_4_eco.odb $(call content_stamp,top_final,flow/top/final.tcl flow/top/names.tcl $(TOP_BACK_COMMON))
 	$(call run_stage,$(TOP_BUILD)/logs/6_final.log,flow/top/final.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_DIR=$(TOP_BUILD),$(TOP_CPUS),$(TOP_THREADS))
 
 # GDS: the DEF with the kit's cells and the engine's layout merged in as
