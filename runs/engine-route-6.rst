@@ -21,7 +21,7 @@ Three minutes. The tree builder's tree is that of engine-route-5; the balancing 
     slow  setup WNS      1.5 ps  TNS        0.0 ps  hold WNS      6.4 ps  TNS        0.0 ps
     fast  setup WNS    237.1 ps  TNS        0.0 ps  hold WNS      1.9 ps  TNS        0.0 ps
 
-Read on the stage's database with the script of engine-clock-1 (placement parasitics, SS), the registers' late clock arrival spans 294.7 to 328.4 ps, 33.7 ps, against 239.7 to 325.9 ps, 86.2 ps, on the same stage of engine-route-5. The earliest are now ``u_packer/u_lines/triangle_line`` registers of one gated slot and the latest ``u_packer/u_lines/bank_data``. Hold repair after the tree inserted 151 buffers, against 1,024 without balancing, and setup after the repair is +1.5 ps, against +9.8 ps.
+Read on the stage's database with the script of engine-clock-1 (placement parasitics, SS), the registers' late clock arrival spans 294.7 to 328.4 ps, 33.7 ps, against 239.7 to 325.9 ps, 86.2 ps, on the same stage of engine-route-5. The earliest are now ``u_packer/u_lines/triangle_line`` registers of one gated slot and the latest ``u_packer/u_lines/bank_data``. Hold repair after the tree reported 151 inserted buffers, against 1,024 without balancing, and setup after the repair is +1.5 ps, against +9.8 ps. That message undercounts: the stage's own count on the next line of its log is ``cells added: 2 by design repair, 1 by setup repair, 1994 by hold repair``, and the database after the tree holds 1,994 cells named ``hold*`` (counted in engine-hold-trial-1). The count of 1,024 for engine-route-5 is the same message's and was not checked.
 
 Global route
 ------------

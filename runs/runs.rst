@@ -526,4 +526,14 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0
      - no wire changed
      - 5 flavour swaps
-     - working tree of the next commit, on top-route-3 (d8342a5)
+     - 3841ddf, on top-route-3 (d8342a5)
+   * - `engine-hold-trial-1 <engine-hold-trial-1.rst>`_
+     - engine
+     - scratch clock tree and global route of engine-route-6's placement with the kit's delay cells for hold repair
+     - +8.7 (global route)
+     - 0
+     - +2.3 (FF, global route)
+     - 0
+     - no detailed route
+     - 15,686 um2, 55%; 1,383 hold cells (2,658 on engine-route-6)
+     - scripts of 3841ddf with one change each, on engine-route-6's placement (7cffd92)

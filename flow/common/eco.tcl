@@ -461,9 +461,8 @@ proc eco_markers {} {
 }
 
 # The signal nets of the router's report: those that its markers name, and
-# those with a pin on a standard cell within eco_marker_reach (um) of a
-# marker
-proc eco_marker_nets {block} {
+# those with a pin on a standard cell within reach (um) of a marker
+proc eco_marker_nets {block reach} {
   set nets {}
   set report [exec cat $::env(REPORT_DIR)/${::eco_stage}_drc.rpt]
   foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
@@ -483,7 +482,7 @@ proc eco_marker_nets {block} {
     }
   }
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  set reach [expr {round($::eco_marker_reach * $dbu)}]
+  set reach [expr {round($reach * $dbu)}]
   set windows {}
   foreach {line x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
     lappend windows [list [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
@@ -521,7 +520,10 @@ proc eco_marker_nets {block} {
 # their guides, which starts the search from new paths; three rounds. In
 # engine-route-5 a round on the ten nets that the markers named ended with
 # ten markers on the same nets, so each round also takes the signal nets of
-# every cell within eco_marker_reach of a marker.
+# every cell within reach of a marker: three, six and twelve times
+# eco_marker_reach. In a first try of engine-route-7 a round at 1 um (87
+# nets) ended on the same marker as the route before it, and the route is
+# repeated exactly at the same thread count.
 if {![info exists eco_route_iterations]} {
   set eco_route_iterations 30
 }
@@ -539,12 +541,17 @@ proc eco_route_failed {message} {
 if {[catch {eco_detailed_route $block} message]} {
   eco_route_failed $message
 }
-for {set round 1} {$round <= 3 && [eco_markers]} {incr round} {
-  set nets [eco_marker_nets $block]
+# The database after the first route, for a look at what its markers hold
+if {[eco_markers]} {
+  write_db [file rootname $::env(OUTPUT_ODB)]_first_route.odb
+}
+foreach round {1 2 3} growth {3 6 12} {
+  if {![eco_markers]} break
+  set nets [eco_marker_nets $block [expr {$growth * $eco_marker_reach}]]
   if {![llength $nets]} {
     break
   }
-  puts "ECO: [eco_markers] router markers left; their [llength $nets] signal nets are routed again (round $round): [join [lmap net $nets {$net getName}] {, }]"
+  puts "ECO: [eco_markers] router markers left; their [llength $nets] signal nets within [expr {$growth * $eco_marker_reach}] um are routed again (round $round): [join [lmap net $nets {$net getName}] {, }]"
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
