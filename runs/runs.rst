@@ -537,3 +537,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - no detailed route
      - 15,686 um2, 55%; 1,383 hold cells (2,658 on engine-route-6)
      - scripts of 3841ddf with one change each, on engine-route-6's placement (7cffd92)
+   * - `engine-route-7 <engine-route-7.rst>`_
+     - engine
+     - ECO on engine-route-6's routed database with resized drivers and only the changed nets routed; stopped in the route, twice
+     - +10.3 (ECO, after swaps)
+     - 0
+     - -3.1 (FF, ECO, after swaps)
+     -
+     - 1 router marker after the first route (M3 to a VSS via pad); 348 in the wider round when stopped
+     - 12 resizes, 36 slew and 31 hold buffers
+     - 3841ddf, then the working tree of f816b74

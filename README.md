@@ -11,7 +11,7 @@ The design is not signed off. Both levels were last built by `make` at their pin
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +11.2 ps at sign-off on engine-route-6 (-11.1 ps on engine-route-4); top +6.0 ps at sign-off on top-route-3, built on engine-route-6's views (-51.1 ps on its extracted parasitics before the ECO); flat over that pair -17.3 ps (8 endpoints), from the top's `column_reset_n[3]` into clock-gate enables of engines 3 and 7, which sit high in the engine's tree | engine-signoff-5, engine-signoff-4, top-route-3, top-signoff-4, checks-4 |
-| Hold | SS and FF | sign-off timing | engine -0.2 ps at FF at sign-off on engine-route-6, one input port (`alloc_address[21]`); hold buffers after the engine's tree 1,024 on engine-route-5, 151 with the balanced tree of engine-route-6 (estimates); top -0.7 ps at FF at sign-off on top-route-3, one scan input (1,478 hold cells after the tree, 51 at global route); flat over both levels +9.7 ps at SS and -0.7 ps at FF, the top's own miss | engine-signoff-5, engine-route-5, engine-route-6, top-route-3, top-signoff-4, checks-4 |
+| Hold | SS and FF | sign-off timing | engine -0.2 ps at FF at sign-off on engine-route-6, one input port (`alloc_address[21]`); hold buffers after the engine's tree 1,994 with the balanced tree of engine-route-6 (its repair's message read 151, and 1,024 on engine-route-5), 1,135 delay cells in their place in engine-hold-trial-1 (estimates); top -0.7 ps at FF at sign-off on top-route-3, one scan input (1,478 hold cells after the tree, 51 at global route); flat over both levels +9.7 ps at SS and -0.7 ps at FF, the top's own miss | engine-signoff-5, engine-route-5, engine-route-6, engine-hold-trial-1, top-route-3, top-signoff-4, checks-4 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | shift mode setup +5.46 ns in the engine and +5.01 ns at the top at SS; hold as in the functional mode | engine-signoff-5, top-signoff-4 |
 | Ingress input delay | 380 ps | sign-off timing | timed at the top's ports in both modes at every corner; setup met, hold met on every ingress port (the top's one hold miss is internal) | top-signoff-4 |
