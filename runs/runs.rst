@@ -547,3 +547,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - 1 router marker after the first route (M3 to a VSS via pad); 348 in the wider round when stopped
      - 12 resizes, 36 slew and 31 hold buffers
      - 3841ddf, then the working tree of f816b74
+   * - `top-route-4 <top-route-4.rst>`_
+     - top
+     - clock tree to final views and GDS by ``make`` on engine-route-6's views (engine files held), second ECO round and reset margin, 14 threads
+     - +31.7
+     - 0
+     - +5.2 (FF, final report)
+     - 0
+     - 0 router markers; rules: 350 trunk wires off M6-M7
+     - 240,940 um2, 77%
+     - 3841ddf with the marker rounds of f816b74
