@@ -557,3 +557,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 router markers; rules: 350 trunk wires off M6-M7
      - 240,940 um2, 77%
      - 3841ddf with the marker rounds of f816b74
+   * - `top-signoff-5 <top-signoff-5.rst>`_
+     - top
+     - full sign-off of top-route-4 on engine-route-6 (FAIL: clocks, electrical, the stale slack row; open: levels)
+     - +30.8
+     - 0
+     - +5.2 (FF)
+     - 0
+     - DRC pass, LVS pass
+     - IR 0.696%, 660.4 mW
+     - 3841ddf with the marker rounds of f816b74
