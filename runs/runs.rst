@@ -567,3 +567,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - DRC pass, LVS pass
      - IR 0.696%, 660.4 mW
      - 3841ddf with the marker rounds of f816b74
+   * - `checks-5 <checks-5.rst>`_
+     - both
+     - the project's own checks on engine-route-6 and top-route-4
+     - +11.2 flat
+     - 0 flat
+     - +3.3 (FF) flat
+     -
+     -
+     - flat skew 113.2 ps at SS (fail), 81.3 ps at FF; SLVT 19.8% and 16.0%
+     - 3841ddf with the marker rounds of f816b74
