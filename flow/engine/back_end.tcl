@@ -14,6 +14,22 @@ set slew_margin 25
 # ECO on the routed database: hold margin on extracted parasitics (ps)
 set eco_hold_margin 5
 
+# Hold repair after the tree and at global route may use the kit's delay
+# cells, which the kit's list bars, as at the top. With buffers alone the
+# repair added 1,994 cells after the tree and 664 at global route, 694 of
+# them in the 30 x 12 um window by the bottom edge where the ECO's routes
+# have stalled; with the HB delay cells it took 1,135 and 248, 300 in that
+# window, and hold at FF after global route went from -4.3 to +2.3 ps
+# (engine-hold-trial-1). The repair keeps hold_setup_margin (ps) of setup
+# where it places a cell, since it takes a cell's delay from the hold
+# corner: at the top an HB4xp67 of 70 ps at FF took 169 ps at SS.
+set hold_setup_margin 100
+proc repair_hold_with_delay_cells {} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_setup_margin
+  set_kit_dont_use
+}
+
 # Liberty for SS and FF in one session, as the corners slow and fast. The
 # memories have one typical view, which serves both.
 proc read_engine_corners {macros} {

@@ -403,7 +403,7 @@ repair_design
 set cells_design [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_hold_with_delay_cells
 set cells_hold [llength [$block getInsts]]
 puts "cells added: [expr {$cells_design - $cells_before}] by design repair, [expr {$cells_setup - $cells_design}] by setup repair, [expr {$cells_hold - $cells_setup}] by hold repair"
 

@@ -36,7 +36,7 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_hold_with_delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/5_1_grt_congestion_repaired.rpt
