@@ -48,4 +48,4 @@ Timing on placement and then global-route parasitics:
     fast  setup WNS    226.7 ps  TNS        0.0 ps  hold WNS      2.3 ps  TNS        0.0 ps
     Design area 15686 um^2 55% utilization.
 
-The delay cells halve the hold cells and meet hold at global route, with 2.8 ps more setup. The window's cell area falls by only 7%, to 70% of its 360 um2, since a delay cell is wider than a BUFx2 and the window also holds 274 input buffers and 350 scan flops. No detailed route was run on the trial. The change is not in the flow of engine-route-7, which was already running; it goes with the next engine run, together with a lower placement density along the bottom edge.
+The delay cells halve the hold cells and meet hold at global route, with 2.8 ps more setup. The window's cell area falls by only 7%, to 70% of its 360 um2, since a delay cell is wider than a BUFx2 and the window also holds 274 input buffers and 350 scan flops. No detailed route was run on the trial. The change was not in the flow of engine-route-7, which was already running; the flow takes it from commit 7f35ed5 (``flow/engine/back_end.tcl``). A lower placement density along the bottom edge has not been tried.
