@@ -398,9 +398,16 @@ global_route -end_incremental
 # slew buffers on the bank data nets stand among the memories' pins
 # (engine-route-4). Their wires go only after the incremental global route,
 # which would otherwise route all of them again, alone on one thread: that
-# ran 40 minutes on the engine without an end.
+# ran 40 minutes on the engine without an end. The clock nets keep their
+# wires unless their pins changed: routed again, a clock net takes other
+# layers and another delay. In top-route-4 the clock branch of the
+# distributor's port registers, with the same cells in the same places as
+# in top-route-3, came out 18.2 ps earlier at SS and its nets' wires lay
+# on other layers (checks-5), which failed the top's port skew and the
+# flat skew; which stage moved them was not traced.
 if {[info exists eco_route_all] && $eco_route_all} {
   foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $nets [$net getName]]} continue
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       dict set nets [$net getName] $net
