@@ -23,4 +23,4 @@ checks-5: the project's own checks on engine-route-6 and top-route-4
 
 Flat setup and hold pass over both levels for the first time. The worst setup path now lies inside ``u_engine_1`` (``u_adder/box_low[31]`` to ``box_low[26]``); the column resets into the engines' clock-gate enables, which missed by 17.3 ps in checks-4, are no longer among the worst paths after the top's flow held them to a cycle less 40 ps (top-route-4).
 
-The skew at SS is 113.2 ps against 98.6 ps in checks-4. The engines' registers spread as before (581.8 to 650.8 ps, 582.3 to 654.4 ps in checks-4). The top's earliest registers moved 18.2 ps earlier: ``u_distributor/out_data`` at 537.6 ps against 555.8 ps, the same registers whose port skew fails top-signoff-5. Their clock runs through the gated payload branch of ``u_distributor`` (``clock_large_gate_0``, then the ``clonenet_1_u_distributor/payload_clk`` buffers), all SLVT; which change of top-route-4 made that branch faster was not traced.
+The skew at SS is 113.2 ps against 98.6 ps in checks-4. The engines' registers spread as before (581.8 to 650.8 ps, 582.3 to 654.4 ps in checks-4). The top's earliest registers moved 18.2 ps earlier: ``u_distributor/out_data`` at 537.6 ps against 555.8 ps, the same registers whose port skew fails top-signoff-5. Their clock runs through the gated payload branch of ``u_distributor`` (``clock_large_gate_0``, then the ``clonenet_1_u_distributor/payload_clk`` buffers), all SLVT. A scratch script traced that clock path from ``clk`` to ``u_distributor/out_data[145]`` on top-route-4's final database and on top-route-3's ECO database: the same 15 cells in the same places and of the same masters, while the nets' wires lie on other layers (``clknet_1_0_0_clock_large_gate_0_clk`` has 13 M5 path segments against 6, for instance). Both tops were routed in full twice, in the detailed route and in the ECO's route of every net, and which of the two moved these wires was not traced. From commit e9de70a on, the ECO's route of every net keeps the clock nets' wires unless their pins changed.
