@@ -577,3 +577,13 @@ These are the runs of the flow and the testbench that decided something, with th
      -
      - flat skew 113.2 ps at SS (fail), 81.3 ps at FF; SLVT 19.8% and 16.0%
      - 3841ddf with the marker rounds of f816b74
+   * - `engine-route-8 <engine-route-8.rst>`_
+     - engine
+     - clock tree and global route with the kit's delay cells for hold repair (detailed route not ended in the session)
+     - +8.7 (global route)
+     - 0
+     - +2.3 (FF, global route)
+     - 0
+     - no detailed route yet
+     - 15,686 um2, 55%; 1,383 hold cells
+     - 7f35ed5
