@@ -1,7 +1,7 @@
-engine-route-8: the engine from its clock tree with the kit's delay cells for hold repair (clock tree and global route)
-=======================================================================================================================
+engine-route-8: the engine from its clock tree with the kit's delay cells for hold repair (to detailed route)
+=========================================================================================================
 
-``make engine-route`` at the engine's ten threads on cores 0-9, flow of commit 7f35ed5, from engine-route-6's placed database. It was started late in the session. The clock tree and global route are recorded here; the detailed route started at 10:22 and had not ended when this record was written, and the session's end may stop it.
+``make engine-route`` at the engine's ten threads on cores 0-9, flow of commit 7f35ed5, from engine-route-6's placed database. It was started late in the session and ran to the detailed route; its extraction and ECO have not run.
 
 Clock tree
 ----------
@@ -27,3 +27,8 @@ No overflow (26.38% usage), 492,119 um. Repair found 950 slew violations and ins
     Design area 15686 um^2 55% utilization.
 
 engine-route-6 read +5.9 ps of setup and -4.3 ps of hold at FF at the same stage, with 2,658 hold buffers in all against 1,383 delay cells here.
+
+Detailed route
+--------------
+
+No marker after seven passes (19,107, 3,034, 2,280, 89, 4, 4, 0), 45 minutes, 417,277 um, against 17 passes, 1 hour 14 minutes and 442,609 um on engine-route-6. Its extraction, the ECO and the final views come next.

@@ -579,11 +579,11 @@ These are the runs of the flow and the testbench that decided something, with th
      - 3841ddf with the marker rounds of f816b74
    * - `engine-route-8 <engine-route-8.rst>`_
      - engine
-     - clock tree and global route with the kit's delay cells for hold repair (detailed route not ended in the session)
+     - clock tree to detailed route with the kit's delay cells for hold repair
      - +8.7 (global route)
      - 0
      - +2.3 (FF, global route)
      - 0
-     - no detailed route yet
+     - 0 router markers in 7 passes
      - 15,686 um2, 55%; 1,383 hold cells
      - 7f35ed5
