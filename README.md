@@ -4,7 +4,7 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top routed: eight engines in two mirrored rows around the spine, which carries the top's logic and its clock trunk (run top-route-4)](runs/top-route-4.png)
 
-The design is not signed off. The engine last signed off is engine-route-6 (engine-signoff-5, flow of commit d8342a5): 24 checks pass, setup +11.2 ps, clock slew, port skew, IR 0.208%, DRC and LVS among them, and it misses hold by 0.2 ps on one input port and has 37 pins over the slew limit at SS, 22 of them by its bottom edge. Its ECO now resizes the slew pins' drivers, buffers the rest and routes only the changed nets (engine-route-7), but that route stopped on one marker by the bottom edge, where 2,127 cells stand in a 30 x 12 um window among the supply via stacks; the next engine run needs fewer cells there, and the kit's delay cells for its hold repair halve its hold cells (engine-hold-trial-1). The top built by `make` on engine-route-6's views with a second, swaps-only ECO round and a flow margin on the resets into the engines (top-route-4) meets setup (+30.8 ps) and hold (+5.2 ps at FF) at its own sign-off (top-signoff-5), passes DRC and LVS, and misses slew on one pin by 13.8 ps and port skew by 0.27 ps; it fails levels, since the engine's run fails. Flat timing over that pair (checks-5) meets setup (+11.2 ps) and hold (+3.3 ps at FF) across both levels, and its clock skew at SS is 113.2 ps against the 100 ps limit, since the top's distributor registers came out 18.2 ps earlier than on top-route-3. The rules reports of both routed levels find clock-trunk wires off their layers (391 in the engine, 350 at the top), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. `make` at this commit rebuilds the engine from its clock tree, whose hold repair now uses the kit's delay cells, with the new ECO, and the top after it; that engine has not been built yet, and top-route-4 held engine-route-6's files as they stood. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine last signed off is engine-route-6 (engine-signoff-5, flow of commit d8342a5): 24 checks pass, setup +11.2 ps, clock slew, port skew, IR 0.208%, DRC and LVS among them, and it misses hold by 0.2 ps on one input port and has 37 pins over the slew limit at SS, 22 of them by its bottom edge. Its ECO now resizes the slew pins' drivers, buffers the rest and routes only the changed nets (engine-route-7), but that route stopped on one marker by the bottom edge, where 2,127 cells stand in a 30 x 12 um window among the supply via stacks; the next engine run needs fewer cells there, and the kit's delay cells for its hold repair halve its hold cells (engine-hold-trial-1); with them in the flow, engine-route-8 reached its detailed route with no marker in 7 passes, and its ECO has not run yet. The top built by `make` on engine-route-6's views with a second, swaps-only ECO round and a flow margin on the resets into the engines (top-route-4) meets setup (+30.8 ps) and hold (+5.2 ps at FF) at its own sign-off (top-signoff-5), passes DRC and LVS, and misses slew on one pin by 13.8 ps and port skew by 0.27 ps; it fails levels, since the engine's run fails. Flat timing over that pair (checks-5) meets setup (+11.2 ps) and hold (+3.3 ps at FF) across both levels, and its clock skew at SS is 113.2 ps against the 100 ps limit, since the top's distributor registers came out 18.2 ps earlier than on top-route-3. The rules reports of both routed levels find clock-trunk wires off their layers (391 in the engine, 350 at the top), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. `make` at this commit rebuilds the engine from its clock tree, whose hold repair now uses the kit's delay cells, with the new ECO, and the top after it; that engine has been built to its detailed route (engine-route-8), and top-route-4 held engine-route-6's files as they stood. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
