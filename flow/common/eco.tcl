@@ -13,10 +13,13 @@
 # define eco_restructure, which changes logic ahead of repair.
 #
 # A second round (ECO_ROUND=2) runs on the first round's database and its
-# own extraction, and only swaps flavours: no cell moves and no wire
-# changes. It takes what the first round's route leaves, which the first
-# round cannot see (top-route-3 missed hold by 0.7 ps on one input after
-# its route of every net). ECO_STAGE names its reports.
+# own extraction, and swaps flavours first. It takes what the first round's
+# route leaves, which the first round cannot see (top-route-3 missed hold
+# by 0.7 ps on one input after its route of every net). What the swaps
+# leave stays for sign-off, with no cell moved and no wire changed, unless
+# the level sets eco_round2_repair: then it is repaired with new cells, only
+# the changed nets are routed again, and a failed repair or route keeps the
+# database after the swaps. ECO_STAGE names its reports.
 
 # Worst slack (ps) over both corners, of setup (max) or hold (min)
 proc eco_worst_slack {kind} {
@@ -43,9 +46,15 @@ proc eco_clock_slew_pins {} {
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$eco_round == 2} {
-  set eco_keep_wires 1
   set eco_resize_drivers 0
-  puts "ECO: round 2, on the first round's routed database and its extraction; flavour swaps only"
+  if {[info exists eco_round2_repair] && $eco_round2_repair} {
+    set eco_route_all 0
+    set eco_fall_back 1
+    puts "ECO: round 2, on the first round's routed database and its extraction; flavour swaps, then repair with the changed nets routed again"
+  } else {
+    set eco_keep_wires 1
+    puts "ECO: round 2, on the first round's routed database and its extraction; flavour swaps only"
+  }
 } elseif {$eco_round != 1} {
   error "ECO_ROUND is $eco_round; the flow knows rounds 1 and 2"
 }
@@ -399,12 +408,10 @@ global_route -end_incremental
 # (engine-route-4). Their wires go only after the incremental global route,
 # which would otherwise route all of them again, alone on one thread: that
 # ran 40 minutes on the engine without an end. The clock nets keep their
-# wires unless their pins changed: routed again, a clock net takes other
-# layers and another delay. In top-route-4 the clock branch of the
-# distributor's port registers, with the same cells in the same places as
-# in top-route-3, came out 18.2 ps earlier at SS and its nets' wires lay
-# on other layers (checks-5), which failed the top's port skew and the
-# flat skew; which stage moved them was not traced.
+# wires unless their pins changed, so that the tree's delays stay as
+# routed. (On top-route-4 the ECO moved the distributor's clock branch by
+# 2 ps only: 535.7 ps at SS before it and 537.6 ps after, in a scratch
+# timing run on each stage's extraction.)
 if {[info exists eco_route_all] && $eco_route_all} {
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && ![dict exists $nets [$net getName]]} continue

@@ -300,7 +300,7 @@ proc mark_clock_nets {port} {
 # engines' registers spread over 94 ps after routing, 30 ps of it between
 # engines (record flat-timing-2). The
 # distributor's payload registers, which take the 512 ingress data inputs, are
-# clocked 25 ps ahead, inside the window that the port registers have around
+# clocked ahead (early_groups in flow/top/settings.tcl), inside the window that the port registers have around
 # the mean arrival: their inputs' hold checks count from the mean arrival
 # with the derates on every clock buffer below the registers' common trunk,
 # and each would otherwise need about 70 ps of hold buffers at the west edge.

@@ -37,6 +37,12 @@ set eco_clock_slew 60
 # most part) left 17,282 markers in the middle of the spine and then stopped
 # with DRT-1231 (record top-route-trial-3)
 set eco_route_all 1
+# The second round repairs what its swaps leave and routes only those nets
+# again. The swaps left a pin at 333.8 ps against the 320 ps slew limit in
+# top-route-4 (top-signoff-5): a 131 um net from an AO221x2, the largest of
+# its function, which needs a buffer. A few nets route where 490 did not;
+# if they don't, the database after the swaps stands.
+set eco_round2_repair 1
 proc eco_global_route {} {
   set_global_routing_layer_adjustment $::rules_signal_layers $::routing_adjustment
   set_global_routing_layer_adjustment $::rules_clock_layers $::trunk_layer_adjustment

@@ -65,7 +65,14 @@ set delay_buffer BUFx2_ASAP7_75t_SL
 set delay_step 18.0
 set balance_passes 4
 set balance_tolerance 15.0
-set early_groups {{gate u_distributor/*} 25.0}
+# The distributor's payload registers are clocked ahead of the rest for the
+# hold of their 512 input ports (flow/top/cts.tcl). Asked for 25 ps, they
+# came out 31.5 ps ahead at placement and 45 ps ahead of the top's other
+# registers on the routed top-route-4 (derated, SS), which failed the port
+# skew by 0.25 ps and set the earliest register of the flat skew; the
+# placement balance leaves up to half a delay step either way, and routing
+# moved the group by another 13 ps. 10 ps is asked for now.
+set early_groups {{gate u_distributor/*} 10.0}
 set hold_margin 10
 
 # Routing
