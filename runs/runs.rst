@@ -587,3 +587,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 router markers in 7 passes
      - 15,686 um2, 55%; 1,383 hold cells
      - 7f35ed5
+   * - `top-eco-trial-2 <top-eco-trial-2.rst>`_
+     - top
+     - scratch second ECO round with repair on top-route-4's first-round database; clock arrivals by group
+     - +31.7
+     - 0
+     - +5.5 (FF, extraction)
+     - 0
+     - 50 nets routed, no marker
+     - 26 slew buffers; 0 slew pins
+     - 87ce0a4, on top-route-4 (3841ddf)

@@ -407,14 +407,14 @@ global_route -end_incremental
 # slew buffers on the bank data nets stand among the memories' pins
 # (engine-route-4). Their wires go only after the incremental global route,
 # which would otherwise route all of them again, alone on one thread: that
-# ran 40 minutes on the engine without an end. The clock nets keep their
-# wires unless their pins changed, so that the tree's delays stay as
-# routed. (On top-route-4 the ECO moved the distributor's clock branch by
-# 2 ps only: 535.7 ps at SS before it and 537.6 ps after, in a scratch
-# timing run on each stage's extraction.)
+# ran 40 minutes on the engine without an end. The clock nets are routed
+# again too: the ECO of top-route-4, which routed them again, moved the
+# distributor's early clock branch by 2 ps only (535.7 ps at SS before it
+# and 537.6 ps after, top-eco-trial-2), and wires kept from the first route
+# stood in 180 of the 575 markers that the engine's route of its changed
+# nets could not clear (engine-route-8).
 if {[info exists eco_route_all] && $eco_route_all} {
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $nets [$net getName]]} continue
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       dict set nets [$net getName] $net

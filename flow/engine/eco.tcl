@@ -27,20 +27,21 @@ set eco_slew_margin 5
 # The specification's clock slew at register clock pins (ps)
 set eco_clock_slew 60
 # Drivers of the pins over the slew limit are resized before repair adds a
-# buffer, and only the nets of new and resized cells are routed again. The
-# route of every net after 38 slew buffers and 20 hold buffers ended on 1
-# to 10 markers in two runs, each time by the bottom edge, where the
-# ingress hold buffers stand among the supply via stacks (engine-route-5,
-# engine-route-6); that ECO timed the port budgets against another
-# reference register than sign-off, which the SDC read after the
-# parasitics now avoids. Routing only the changed nets stalled at about
-# 2,000 markers in engine-route-4, after slew buffers on the bank data nets
-# among the memories' pins; the slew misses of engine-signoff-5 are 37
-# pins, most on long nets of small gates. Where the route stops or leaves
-# markers, the database after the flavour swaps alone is kept
-# (eco_fall_back), with its wires.
+# buffer, and every net is then routed again. Routing only the changed
+# nets stalled at about 2,000 markers in engine-route-4, after slew buffers
+# on the bank data nets among the memories' pins; in engine-route-7 it
+# ended on one marker by the bottom edge after 28 passes; and in
+# engine-route-8 (51 nets) it stood at 575 markers from its fourth pass to
+# its thirtieth, shorts and spacing between the new nets, the kept wires
+# and the supply rails, which a second route of the 18,090 signal nets
+# within 3 um of them ended on again. The route of every net ended on 1 to
+# 10 markers by the bottom edge in engine-route-5 and engine-route-6, where
+# the hold buffers then stood twice as many as the delay cells do now;
+# engine-route-8's own route of the same placement needed seven passes.
+# Where the route stops or leaves markers, the database after the flavour
+# swaps alone is kept (eco_fall_back), with its wires.
 set eco_resize_drivers 1
-set eco_route_all 0
+set eco_route_all 1
 set eco_fall_back 1
 proc eco_global_route {} {
   dict for {layers adjustment} $::routing_adjustment {
