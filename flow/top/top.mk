@@ -21,10 +21,12 @@ TOP_ENGINE_GDS ?= build/cti_engine/final.gds
 # given on make's command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# Stages run on fourteen threads, pinned to cores of their own. Placement and
-# routing depend on the thread count, so it is fixed here.
-TOP_CPUS ?= 0-13
-TOP_THREADS ?= 14
+# Stages run on ten threads, pinned to cores of their own, so that the
+# engine's sign-off can run on the other five beside them. Placement and
+# routing depend on the thread count, so it is fixed here (top-route-4 and
+# earlier ran on fourteen).
+TOP_CPUS ?= 0-9
+TOP_THREADS ?= 10
 TOP_ENV := PLATFORM_DIR=$(PROJECT_ROOT)/build/platform/asap7_top REPORT_DIR=$(TOP_BUILD)/reports \
   ENGINE_LEF=$(abspath $(TOP_ENGINE_LEF)) ENGINE_LIB=$(abspath $(TOP_ENGINE_LIB))
 # Sources that every stage reads; the generated platform reaches every stage
