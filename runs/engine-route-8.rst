@@ -32,3 +32,21 @@ Detailed route
 --------------
 
 No marker after seven passes (19,107, 3,034, 2,280, 89, 4, 4, 0), 45 minutes, 417,277 um, against 17 passes, 1 hour 14 minutes and 442,609 um on engine-route-6. Its extraction, the ECO and the final views come next.
+
+Extraction and first ECO try (changed nets only, stopped)
+----------------------------------------------------------
+
+``make engine-synth engine-gds engine-abstract engine-reports`` at commit d280443 continued from the routed database. Before the ECO, on the route's extraction:
+
+::
+
+    slow  setup WNS    -12.5 ps  TNS      -31.0 ps  hold WNS     -2.4 ps  TNS       -4.6 ps
+    fast  setup WNS    234.3 ps  TNS        0.0 ps  hold WNS     -4.7 ps  TNS       -6.1 ps
+    ECO: worst setup slack -12.5 ps, worst hold slack -4.7 ps, 20 pins over their slew limit
+    ECO: 82 flavour swaps; worst setup slack 11.9 ps, worst hold slack 3.2 ps, 6 pins over their slew limit, SLVT 18.6% of 41257 cells
+    ECO: 3 driver resizes for slew; 3 pins over their slew limit remain for repair
+    [INFO RSZ-0038] Inserted 21 buffers in 20 nets.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    ECO: 27 new or resized cells, 51 nets routed again
+
+The route of the 51 nets stopped once on a scan-enable pin without an access point (DRT-1231), whose net was then routed again as well. The second route went from 1,527 markers to 575 in four passes and stayed at 575 to its thirtieth pass. The markers lay across the whole engine: 241 shorts, 153 metal spacing, 134 end-of-line keep-out and 47 others, on M2 (187) and M4 (125) most of all; 173 of them named a net that the ECO's buffers had made and 180 a clock net, and wires of clock nets that the route had not been asked to route had moved (``clknet_0_u_ingress/entry_clk[1]``: its M1-M2 via 36 nm along its pin). The first marker round then took the 18,090 signal nets within 3 um of a marker: that route went from 20,129 markers to 575 again in five passes and stayed there. The make was stopped there, 1 hour 23 minutes in; the cause of the 575 was not found. Since commit 036a542 the engine's first ECO round routes every net again.
