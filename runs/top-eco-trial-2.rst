@@ -48,3 +48,12 @@ Clock tree with the 10 ps advance
 ---------------------------------
 
 ``flow/top/cts.tcl`` of commit 87ce0a4 on the top's new placement (``make top-place`` at ten threads, unchanged placement scripts), with engine-route-6's views, five threads, scratch. The balance's last pass read the payload gate at 566.5 ps against 567.7 to 582.9 ps for the other groups (the same gate against 575.0 to 598.0 ps in top-route-4's clock tree): the other groups now need less delay to reach the payload group, which the balance counts 10 ps later than it is. Hold repair at the tree found 1,005 endpoints and inserted 1,518 hold buffers (1,042 and 1,478 in top-route-4); slack after the stage +10.3 ps setup and +10.0 ps hold, estimated from placement.
+
+The global-route stage (``flow/top/grt.tcl``) on that tree, scratch as well: no overflow (17.81% usage), 1,360,100 um, and after its repair:
+
+::
+
+    slow  setup WNS      9.6 ps  TNS        0.0 ps  hold WNS     30.8 ps  TNS        0.0 ps
+    fast  setup WNS    171.4 ps  TNS        0.0 ps  hold WNS     10.0 ps  TNS        0.0 ps
+
+against +5.2 ps and +10.0 ps in top-route-4 at the same stage. These figures rest on engine-route-6's views and on parasitics estimated from the global route.
