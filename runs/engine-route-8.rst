@@ -1,7 +1,7 @@
-engine-route-8: the engine from its clock tree with the kit's delay cells for hold repair (to detailed route)
-=========================================================================================================
+engine-route-8: the engine from its clock tree with the kit's delay cells for hold repair
+=========================================================================================
 
-``make engine-route`` at the engine's ten threads on cores 0-9, flow of commit 7f35ed5, from engine-route-6's placed database. It was started late in the session and ran to the detailed route; its extraction and ECO have not run.
+``make engine-route`` at the engine's ten threads on cores 0-9, flow of commit 7f35ed5, from engine-route-6's placed database. It was started late in the session and ran to the detailed route; the next session ran its extraction, ECO and final views (below).
 
 Clock tree
 ----------
@@ -50,3 +50,26 @@ Extraction and first ECO try (changed nets only, stopped)
     ECO: 27 new or resized cells, 51 nets routed again
 
 The route of the 51 nets stopped once on a scan-enable pin without an access point (DRT-1231), whose net was then routed again as well. The second route went from 1,527 markers to 575 in four passes and stayed at 575 to its thirtieth pass. The markers lay across the whole engine: 241 shorts, 153 metal spacing, 134 end-of-line keep-out and 47 others, on M2 (187) and M4 (125) most of all; 173 of them named a net that the ECO's buffers had made and 180 a clock net, and wires of clock nets that the route had not been asked to route had moved (``clknet_0_u_ingress/entry_clk[1]``: its M1-M2 via 36 nm along its pin). The first marker round then took the 18,090 signal nets within 3 um of a marker: that route went from 20,129 markers to 575 again in five passes and stayed there. The make was stopped there, 1 hour 23 minutes in; the cause of the 575 was not found. Since commit 036a542 the engine's first ECO round routes every net again.
+
+ECO with the route of every net, final views
+--------------------------------------------
+
+``make engine-synth engine-gds engine-abstract engine-reports`` at commit 036a542 (first round routes every net again, clock nets too), ten threads on cores 0-9, from the same routed database. The first round made the same changes as the first try (82 swaps, 3 driver resizes, 21 slew buffers, 3 hold buffers; 27 new or resized cells), then routed all 39,349 nets again: no marker after eight passes (19,097, 3,005, 2,193, 67, 8, 8, 3, 0), 41 minutes 46 seconds. On its extraction:
+
+::
+
+    slow  setup WNS      8.2 ps  TNS        0.0 ps  hold WNS      5.5 ps  TNS        0.0 ps
+    fast  setup WNS    231.6 ps  TNS        0.0 ps  hold WNS      2.6 ps  TNS        0.0 ps
+
+The second round (swaps only):
+
+::
+
+    ECO: worst setup slack 8.2 ps, worst hold slack 2.6 ps, 2 pins over their slew limit
+    ECO: 18 flavour swaps; worst setup slack 14.5 ps, worst hold slack 3.6 ps, 2 pins over their slew limit, SLVT 18.6% of 41281 cells
+    ECO: the routed wires are kept, and what the swaps leave goes to sign-off: setup 14.5 ps, hold 3.6 ps, 2 pins over their slew limit
+
+The final report read +14.5 ps setup at SS and +3.6 ps hold at FF, 15,688 um2 (55%). The make took 53 minutes, through the final views, the abstract and the GDS. The two slew pins are left to sign-off: the engine's second round does not repair, since its route of changed nets is the one that stood at 575 markers above.
+
+.. image:: engine-route-8.png
+   :alt: cti_engine after engine-route-8's ECO: the final routed database, signal wires by layer

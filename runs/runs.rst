@@ -579,14 +579,14 @@ These are the runs of the flow and the testbench that decided something, with th
      - 3841ddf with the marker rounds of f816b74
    * - `engine-route-8 <engine-route-8.rst>`_
      - engine
-     - clock tree to detailed route with the kit's delay cells for hold repair
-     - +8.7 (global route)
+     - clock tree to final views with the kit's delay cells for hold repair; ECO routes every net again
+     - +14.5
      - 0
-     - +2.3 (FF, global route)
+     - +3.6 (FF)
      - 0
-     - 0 router markers in 7 passes
-     - 15,686 um2, 55%; 1,383 hold cells
-     - 7f35ed5
+     - 0 router markers (route: 7 passes; ECO: 8 passes)
+     - 15,688 um2, 55%; 2 slew pins left to sign-off
+     - 7f35ed5 to the route, 036a542 from the ECO
    * - `top-eco-trial-2 <top-eco-trial-2.rst>`_
      - top
      - scratch second ECO round with repair on top-route-4's first-round database; clock arrivals by group
