@@ -597,3 +597,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - 50 nets routed, no marker
      - 26 slew buffers; 0 slew pins
      - 87ce0a4, on top-route-4 (3841ddf)
+   * - `engine-signoff-6 <engine-signoff-6.rst>`_
+     - engine
+     - full sign-off of engine-route-8 (FAIL: the stale slack row; open: electrical, 2 slew pins at SS)
+     - +16.7
+     - 0
+     - +3.6 (FF)
+     - 0
+     - DRC pass, LVS pass
+     - IR 0.208%, 80.6 mW
+     - 036a542
