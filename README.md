@@ -10,28 +10,28 @@ The design is not signed off. The engine last signed off is engine-route-6 (engi
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +11.2 ps at sign-off on engine-route-6 (-11.1 ps on engine-route-4); top +30.8 ps at sign-off on top-route-4, built on engine-route-6's views (+6.0 ps on top-route-3); flat over engine-route-6 and top-route-4 +11.2 ps, where the top's flow now holds its column resets into the engines to a cycle less 40 ps (-17.3 ps on those paths with top-route-3, checks-4) | engine-signoff-5, engine-signoff-4, top-signoff-4, top-signoff-5, checks-4, checks-5 |
-| Hold | SS and FF | sign-off timing | engine -0.2 ps at FF at sign-off on engine-route-6, one input port (`alloc_address[21]`); hold buffers after the engine's tree 1,994 with the balanced tree of engine-route-6 (its repair's message read 151, and 1,024 on engine-route-5), 1,135 delay cells in their place in engine-hold-trial-1 (estimates); top +5.2 ps at FF at sign-off on top-route-4, after the second ECO round's swaps (-0.7 ps on top-route-3; 1,478 hold cells after the tree, 25 at global route); flat over both levels +9.7 ps at SS and +3.3 ps at FF (checks-5) | engine-signoff-5, engine-route-5, engine-route-6, engine-hold-trial-1, top-route-3, top-route-4, top-signoff-4, top-signoff-5, checks-4, checks-5 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +16.7 ps at sign-off on engine-route-8 (+11.2 ps on engine-route-6, -11.1 ps on engine-route-4); top +30.8 ps at sign-off on top-route-4, built on engine-route-6's views (+6.0 ps on top-route-3); flat over engine-route-6 and top-route-4 +11.2 ps, where the top's flow now holds its column resets into the engines to a cycle less 40 ps (-17.3 ps on those paths with top-route-3, checks-4) | engine-signoff-6, engine-signoff-5, engine-signoff-4, top-signoff-4, top-signoff-5, checks-4, checks-5 |
+| Hold | SS and FF | sign-off timing | engine +3.6 ps at FF at sign-off on engine-route-8 (-0.2 ps on engine-route-6, one input port); hold cells after the engine's tree 1,135 of the kit's delay cells on engine-route-8, against 1,994 buffers with the same tree on engine-route-6 (its repair's message read 151) and 1,024 on engine-route-5; top +5.2 ps at FF at sign-off on top-route-4, after the second ECO round's swaps (-0.7 ps on top-route-3; 1,478 hold cells after the tree, 25 at global route); flat over both levels +9.7 ps at SS and +3.3 ps at FF (checks-5) | engine-signoff-6, engine-signoff-5, engine-route-5, engine-route-6, engine-route-8, engine-hold-trial-1, top-route-3, top-route-4, top-signoff-4, top-signoff-5, checks-4, checks-5 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
-| Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | shift mode setup +5.46 ns in the engine (engine-signoff-5) and +5.01 ns at the top at SS (top-signoff-4); hold as in the functional mode | engine-signoff-5, top-signoff-4 |
+| Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | shift mode setup +5.45 ns in the engine (engine-signoff-6) and +5.01 ns at the top at SS (top-signoff-4); hold as in the functional mode | engine-signoff-6, top-signoff-4 |
 | Ingress input delay | 380 ps | sign-off timing | timed at the top's ports in both modes at every corner; setup met, hold met on every ingress port (top-signoff-4; top-signoff-5 meets hold everywhere) | top-signoff-4 |
 | Egress output delay | 470 ps | sign-off timing | met at sign-off in both modes at every corner, worst output setup +28.4 ps at SS (`egress_ready`) and output hold +36.1 ps at FF | top-signoff-4 |
 | Ring port delays | 4 ns | sign-off timing | timed at the top's ring ports in both modes at every corner and met | top-signoff-4 |
 | Ingress ports to engine buffer | at most 6 cycles | RTL assertions, testbench | `c + 3` for column `c`, at most 6 | bench-1 |
 | Output-bank read to egress ports | at most 8 cycles | RTL assertions, testbench | `6 - c` for column `c`, at most 6 | bench-1 |
 | Arena pointer update | one cycle on registered requests | testbench (back-to-back grants) | one cycle, `+test=back_to_back` passes | bench-1 |
-| Clock skew, flat over both levels | at most 100 ps | own flat timing script | 113.2 ps at SS over 65,831 registers (537.6 to 650.8 ps), over the limit, and 81.3 ps at FF on engine-route-6 with top-route-4 (checks-5), where the distributor's gated branch came out 18.2 ps earlier; 98.6 ps at SS and 84.7 ps at FF on engine-route-6 with top-route-3 and sign-off's parasitics, within the limit (checks-4); 113.2 ps on the pair before (top-route-trial-4 with engine-route-4), whose engines spread 100.4 ps each. The balanced engine tree spreads 53.6 ps at the engine's own sign-off; the top's own registers spread 88.5 ps | checks-5, checks-4, engine-signoff-5, top-signoff-4, engine-clock-1, top-route-trial-4 |
+| Clock skew, flat over both levels | at most 100 ps | own flat timing script | 113.2 ps at SS over 65,831 registers (537.6 to 650.8 ps), over the limit, and 81.3 ps at FF on engine-route-6 with top-route-4 (checks-5), where the distributor's gated branch came out 18.2 ps earlier; 98.6 ps at SS and 84.7 ps at FF on engine-route-6 with top-route-3 and sign-off's parasitics, within the limit (checks-4); 113.2 ps on the pair before (top-route-trial-4 with engine-route-4), whose engines spread 100.4 ps each. The balanced engine tree spreads 67.9 ps at the engine's own sign-off on engine-route-8 (53.6 ps on engine-route-6); the top's own registers spread 88.5 ps | checks-5, checks-4, engine-signoff-6, engine-signoff-5, top-signoff-4, engine-clock-1, top-route-trial-4 |
 | SLVT share | at most 35% of cells at each level | own script | engine 19.8%, top 16.0% on the final databases | checks-5 |
 | Engine starting utilization | 52% | sign-off placement, floorplan check | 52.00% at floorplan, 52.48% after placement | engine-place-4 |
 | Channels between engines | at most 12 um | floorplan check, own channel check | 11.880 um | top-place-3 |
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
-| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine 0.208% (1.455 mV), within its share, with no cell more than 1.2 um from a via stack of its rails (engine-signoff-4, engine-signoff-5); 0.381% on VSS before, at clock buffers at the east end of rows against the memory `u_staging_1`, past the rail's last via stack (engine-signoff-3, engine-ir-trial-1). Top: VSS 0.696% (4.88 mV) and VDD 0.530% on top-route-4 (0.695% and 0.516% on top-route-3), within its share, with the engine's supply pins written in segments (VDD 2.89% and VSS 2.46% with whole straps, top-signoff-1) | engine-signoff-3, engine-signoff-4, engine-signoff-5, engine-ir-trial-1, top-signoff-1, top-signoff-4, top-signoff-5 |
+| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine 0.208% (1.455 mV), within its share, with no cell more than 1.2 um from a via stack of its rails (engine-signoff-4, engine-signoff-5, engine-signoff-6); 0.381% on VSS before, at clock buffers at the east end of rows against the memory `u_staging_1`, past the rail's last via stack (engine-signoff-3, engine-ir-trial-1). Top: VSS 0.696% (4.88 mV) and VDD 0.530% on top-route-4 (0.695% and 0.516% on top-route-3), within its share, with the engine's supply pins written in segments (VDD 2.89% and VSS 2.46% with whole straps, top-signoff-1) | engine-signoff-3, engine-signoff-4, engine-signoff-5, engine-signoff-6, engine-ir-trial-1, top-signoff-1, top-signoff-4, top-signoff-5 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
-| Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed levels fail on the clock trunk's layers: beyond pin access (wires of 1 um or less within 1 um of a pin, counted apart), 391 engine trunk wires lie off M5-M6 on engine-route-6 and 350 top trunk wires off M6-M7 on top-route-4 (359 on top-route-3). The global router lowers a trunk net's layers for the whole net where the M6 supply straps leave no free track, and nets that drive registers as well as clock cells are routed as leaf nets (engine-trunk-trial-1). Reserved M7 tracks and padding hold | engine-place-3, top-place-1, engine-route-6, top-route-3, top-route-4, engine-trunk-trial-1 |
+| Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed levels fail on the clock trunk's layers: beyond pin access (wires of 1 um or less within 1 um of a pin, counted apart), 400 engine trunk wires lie off M5-M6 on engine-route-8 (391 on engine-route-6) and 350 top trunk wires off M6-M7 on top-route-4 (359 on top-route-3). The global router lowers a trunk net's layers for the whole net where the M6 supply straps leave no free track, and nets that drive registers as well as clock cells are routed as leaf nets (engine-trunk-trial-1). Reserved M7 tracks and padding hold | engine-place-3, top-place-1, engine-route-6, engine-route-8, top-route-3, top-route-4, engine-trunk-trial-1 |
 | Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (routed netlists of engine-route-6 and top-route-4) | scan-shift-1, checks-5 |
 | Size | about 24,000 cells per engine and 14,000 at the top (estimate) | sign-off placement | engine 33,363 placed, top 29,047 placed without engines | engine-place-4, top-place-1 |
 
-The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-5) and the top (top-signoff-5), and each item that fails or has not run stands in `signoff/pending`.
+The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-6) and the top (top-signoff-5), and each item that fails or has not run stands in `signoff/pending`.
 
 The top's scan stitching connects the engines' scan inputs, which the RTL ties low, to the top's chains. Sign-off's functional comparison (`equiv`, `rtl`) holds those 32 pins low, as it holds `scan_enable` low, since the engines' own scan multiplexers ignore them while `scan_enable` is low (`[[inserted]]` in `signoff/cti_top.toml`); the project's scan shift check flushes every chain through the engines in test mode (scan-shift-2).
 
