@@ -607,3 +607,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - DRC pass, LVS pass
      - IR 0.208%, 80.6 mW
      - 036a542
+   * - `top-route-5 <top-route-5.rst>`_
+     - top
+     - synthesis to GDS on engine-route-8's views; distributor advance 10 ps; second ECO round repairs
+     - +16.4
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 router markers (route 9 passes; ECO 13 and 6)
+     - 240,958 um2, 77%; 379 trunk wires off M6-M7
+     - e70d740
