@@ -617,3 +617,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 router markers (route 9 passes; ECO 13 and 6)
      - 240,958 um2, 77%; 379 trunk wires off M6-M7
      - e70d740
+   * - `engine-eco-trial-1 <engine-eco-trial-1.rst>`_
+     - engine
+     - scratch second ECO rounds with repair on engine-route-8's first-round database (stopped)
+     - +14.5 (after swaps)
+     - 0
+     - +3.6 (FF, after swaps)
+     - 0
+     - DRT-1231 on the same scan-enable pin; no database
+     - 5 new cells
+     - 036a542 with eco_round2_repair set in a wrapper
