@@ -6,6 +6,6 @@ Two scratch sessions on engine-route-8's first-round database (``5_3_eco.odb``) 
 Both made the same changes: 18 flavour swaps (+14.5 ps setup, +3.6 ps hold, the two slew pins of ``u_adder/_6596_`` left), then repair inserted 4 slew buffers in 5 nets, the pins within the ECO's 5% margin included, and one hold buffer for the one endpoint under the 5 ps hold margin: 5 new cells.
 
 - Route of the 9 changed nets: the first pass stopped on ``u_ingress/g_entry[1].data[450]$_DFF_P_/SE`` without an access point (DRT-1231), the same pin as in engine-route-8's first ECO try, on a scan-enable net of 33 pins whose slew is 204 ps and which neither round changed. After the flow released that net, the second pass stood at 356 markers 40% through its first iteration, where engine-route-8's first try had gone on to its 575 fixed markers. The session was stopped.
-- Route of every net: 19,251 and 2,842 markers after two passes; stopped 65 minutes in, so that the top's sign-off had the cores.
+- Route of every net: 19,251 and 2,842 markers after two passes; stopped about an hour in, so that the top's sign-off had the cores.
 
 Neither gave a database. What they show: any route of changed nets on this engine meets DRT-1231 on the same pin, and the route after the flow's release of that net has not ended clean; why the pin loses its access point was not found.
