@@ -68,7 +68,7 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten pass on t
      - medium
      - Every SRAM input needs 50 ps of hold at every corner. About 1,600 inputs per engine at five buffers each is about 8,000 cells, a third over the cell estimate.
      - The macros' clock pins are connected to the register tree after clock-tree synthesis, and the remaining hold buffers are carried in the cell count.
-     - Run engine-cts-1: with the memories' clock pins on the register tree, hold repair needs 1,795 buffers (12 of them on memory inputs, 1,152 on the ingress ports) and leaves +6.9 ps at SS and +3.1 ps at FF with placement parasitics. A first run that gave each memory its own buffer needed 6,780. Run engine-route-3 (clock-tree cells on the M5 straps): 1,800 hold buffers after the tree and 140 at global route, hold +3.8 ps at FF on global-route parasitics and -5.4 ps at SS on the routed engine's extracted parasitics; after the ECO's flavour swaps, with no cell added, sign-off's hold slack is +4.6 ps (run engine-signoff-3). Run engine-route-5: 1,024 hold buffers after the tree by the repair's message, hold +2.1 ps at FF; run engine-route-6, with the tree balanced after it is built, 1,994 hold buffers (the repair's own message reads 151) and +1.9 ps at FF, both on placement parasitics, 664 more at global route, and sign-off's hold slack -0.2 ps at FF on one input port after its ECO's flavour swaps (run engine-signoff-5). Run engine-hold-trial-1 (clock tree and global route only, outside the flow): with the kit's HB delay cells freed for hold repair, as at the top, 1,135 delay cells after the tree and 1,383 in all after global route, against 1,994 and 2,658 buffers, and hold +2.3 ps at FF at global route against -4.3 ps; the flow uses the delay cells from commit 7f35ed5
+     - Run engine-cts-1: with the memories' clock pins on the register tree, hold repair needs 1,795 buffers (12 of them on memory inputs, 1,152 on the ingress ports) and leaves +6.9 ps at SS and +3.1 ps at FF with placement parasitics. A first run that gave each memory its own buffer needed 6,780. Run engine-route-3 (clock-tree cells on the M5 straps): 1,800 hold buffers after the tree and 140 at global route, hold +3.8 ps at FF on global-route parasitics and -5.4 ps at SS on the routed engine's extracted parasitics; after the ECO's flavour swaps, with no cell added, sign-off's hold slack is +4.6 ps (run engine-signoff-3). Run engine-route-5: 1,024 hold buffers after the tree by the repair's message, hold +2.1 ps at FF; run engine-route-6, with the tree balanced after it is built, 1,994 hold buffers (the repair's own message reads 151) and +1.9 ps at FF, both on placement parasitics, 664 more at global route, and sign-off's hold slack -0.2 ps at FF on one input port after its ECO's flavour swaps (run engine-signoff-5). Run engine-hold-trial-1 (clock tree and global route only, outside the flow): with the kit's HB delay cells freed for hold repair, as at the top, 1,135 delay cells after the tree and 1,383 in all after global route, against 1,994 and 2,658 buffers, and hold +2.3 ps at FF at global route against -4.3 ps; the flow uses the delay cells from commit 7f35ed5. Run engine-route-8, the flow with the delay cells: 1,135 after the tree and 248 at global route, and sign-off's hold slack +3.6 ps at FF in both modes (run engine-signoff-6)
    * - DR12
      - medium
      - With six engines, two rows of three 176 um engines are 562 um wide, so a 2:1 die is 281 um tall, less than the two rows alone.
