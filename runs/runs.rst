@@ -627,3 +627,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - DRT-1231 on the same scan-enable pin; no database
      - 5 new cells
      - 036a542 with eco_round2_repair set in a wrapper
+   * - `top-signoff-6 <top-signoff-6.rst>`_
+     - top
+     - full sign-off of top-route-5 on engine-route-8 (FAIL: the stale clocks and electrical rows; open: levels)
+     - +16.4
+     - 0
+     - +5.2 (FF)
+     - 0
+     - DRC pass, LVS pass
+     - IR 0.691%, 659.2 mW; port skew 26.5 ps
+     - e70d740
