@@ -2,16 +2,16 @@
 
 Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It keeps 128-vertex mesh cluster templates on chip, adds per-vertex FP16 offsets to build each instance, requantizes the result to a power-of-two grid inside its new bounding box and writes it to memory as a compressed cluster of 64-byte lines. Eight hardened engines and a top-level spine carry this out on ASAP7 at 1.06 GHz, with 72 SRAM macros. The statement of work estimated 206,000 cells, and the trial netlist has about 296,000.
 
-![cti_top routed: eight engines in two mirrored rows around the spine, which carries the top's logic and its clock trunk (run top-route-4)](runs/top-route-4.png)
+![cti_top routed: eight engines in two mirrored rows around the spine, which carries the top's logic and its clock trunk (run top-route-5)](runs/top-route-5.png)
 
-The design is not signed off. The engine last signed off is engine-route-6 (engine-signoff-5, flow of commit d8342a5): 24 checks pass, setup +11.2 ps, clock slew, port skew, IR 0.208%, DRC and LVS among them, and it misses hold by 0.2 ps on one input port and has 37 pins over the slew limit at SS, 22 of them by its bottom edge. Its ECO now resizes the slew pins' drivers, buffers the rest and routes only the changed nets (engine-route-7), but that route stopped on one marker by the bottom edge, where 2,127 cells stand in a 30 x 12 um window among the supply via stacks; the next engine run needs fewer cells there, and the kit's delay cells for its hold repair halve its hold cells (engine-hold-trial-1); with them in the flow, engine-route-8 reached its detailed route with no marker in 7 passes, and its ECO has not run yet. The top built by `make` on engine-route-6's views with a second, swaps-only ECO round and a flow margin on the resets into the engines (top-route-4) meets setup (+30.8 ps) and hold (+5.2 ps at FF) at its own sign-off (top-signoff-5), passes DRC and LVS, and misses slew on one pin by 13.8 ps and port skew by 0.27 ps; it fails levels, since the engine's run fails. Flat timing over that pair (checks-5) meets setup (+11.2 ps) and hold (+3.3 ps at FF) across both levels, and its clock skew at SS is 113.2 ps against the 100 ps limit, since the top's distributor registers came out 18.2 ps earlier than on top-route-3. The rules reports of both routed levels find clock-trunk wires off their layers (391 in the engine, 350 at the top), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. `make` at this commit rebuilds the engine from its clock tree, whose hold repair now uses the kit's delay cells, with the new ECO, and the top after it; that engine has been built to its detailed route (engine-route-8), and top-route-4 held engine-route-6's files as they stood. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine of engine-route-8 (engine-signoff-6, flow of commit 036a542) passes 25 checks at its own sign-off, among them setup (+16.7 ps), hold (+3.6 ps at FF), clocks, IR (0.208%), DRC and LVS; one net of `u_adder` is over the slew limit at SS (366.1 ps against 320 ps), which its second ECO round, swapping flavours only, left. A second round that buffers such nets and routes only them works at the top, but on the engine it stopped with DRT-1231 on a scan-enable pin that it had not changed (engine-eco-trial-1), as did the engine's route of only the changed nets in its first round, which stood at 575 markers; the engine's first round now routes every net again and reached no marker in 8 passes. The top built by `make` on those engine views (top-route-5), with the distributor's payload registers clocked 10 ps rather than 25 ps ahead and a second ECO round that repairs what its swaps leave, passes every check of its own sign-off (top-signoff-6) but levels and record: setup +16.4 ps, hold +5.2 ps at FF, no slew pin over, port skew 26.5 ps, IR 0.691%, DRC and LVS. It fails levels, since the engine's run fails. Flat timing over that pair is in checks-6 (see the table). The rules reports of both routed levels find clock-trunk wires off their layers (400 in the engine, 379 at the top), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. `make` at this commit rebuilds nothing of either level. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +16.7 ps at sign-off on engine-route-8 (+11.2 ps on engine-route-6, -11.1 ps on engine-route-4); top +30.8 ps at sign-off on top-route-4, built on engine-route-6's views (+6.0 ps on top-route-3); flat over engine-route-6 and top-route-4 +11.2 ps, where the top's flow now holds its column resets into the engines to a cycle less 40 ps (-17.3 ps on those paths with top-route-3, checks-4) | engine-signoff-6, engine-signoff-5, engine-signoff-4, top-signoff-4, top-signoff-5, checks-4, checks-5 |
-| Hold | SS and FF | sign-off timing | engine +3.6 ps at FF at sign-off on engine-route-8 (-0.2 ps on engine-route-6, one input port); hold cells after the engine's tree 1,135 of the kit's delay cells on engine-route-8, against 1,994 buffers with the same tree on engine-route-6 (its repair's message read 151) and 1,024 on engine-route-5; top +5.2 ps at FF at sign-off on top-route-4, after the second ECO round's swaps (-0.7 ps on top-route-3; 1,478 hold cells after the tree, 25 at global route); flat over both levels +9.7 ps at SS and +3.3 ps at FF (checks-5) | engine-signoff-6, engine-signoff-5, engine-route-5, engine-route-6, engine-route-8, engine-hold-trial-1, top-route-3, top-route-4, top-signoff-4, top-signoff-5, checks-4, checks-5 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +16.7 ps at sign-off on engine-route-8 (+11.2 ps on engine-route-6, -11.1 ps on engine-route-4); top +16.4 ps at sign-off on top-route-5, built on engine-route-8's views (+30.8 ps on top-route-4, +6.0 ps on top-route-3); flat over engine-route-6 and top-route-4 +11.2 ps, where the top's flow now holds its column resets into the engines to a cycle less 40 ps (-17.3 ps on those paths with top-route-3, checks-4) | engine-signoff-6, engine-signoff-5, engine-signoff-4, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5 |
+| Hold | SS and FF | sign-off timing | engine +3.6 ps at FF at sign-off on engine-route-8 (-0.2 ps on engine-route-6, one input port); hold cells after the engine's tree 1,135 of the kit's delay cells on engine-route-8, against 1,994 buffers with the same tree on engine-route-6 (its repair's message read 151) and 1,024 on engine-route-5; top +5.2 ps at FF at sign-off on top-route-5 (+5.2 ps on top-route-4, -0.7 ps on top-route-3; 1,516 hold cells after the tree, 37 at global route); flat over both levels +9.7 ps at SS and +3.3 ps at FF (checks-5) | engine-signoff-6, engine-signoff-5, engine-route-5, engine-route-6, engine-route-8, engine-hold-trial-1, top-route-3, top-route-4, top-route-5, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | shift mode setup +5.45 ns in the engine (engine-signoff-6) and +5.01 ns at the top at SS (top-signoff-4); hold as in the functional mode | engine-signoff-6, top-signoff-4 |
 | Ingress input delay | 380 ps | sign-off timing | timed at the top's ports in both modes at every corner; setup met, hold met on every ingress port (top-signoff-4; top-signoff-5 meets hold everywhere) | top-signoff-4 |
@@ -25,13 +25,13 @@ The design is not signed off. The engine last signed off is engine-route-6 (engi
 | Engine starting utilization | 52% | sign-off placement, floorplan check | 52.00% at floorplan, 52.48% after placement | engine-place-4 |
 | Channels between engines | at most 12 um | floorplan check, own channel check | 11.880 um | top-place-3 |
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
-| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine 0.208% (1.455 mV), within its share, with no cell more than 1.2 um from a via stack of its rails (engine-signoff-4, engine-signoff-5, engine-signoff-6); 0.381% on VSS before, at clock buffers at the east end of rows against the memory `u_staging_1`, past the rail's last via stack (engine-signoff-3, engine-ir-trial-1). Top: VSS 0.696% (4.88 mV) and VDD 0.530% on top-route-4 (0.695% and 0.516% on top-route-3), within its share, with the engine's supply pins written in segments (VDD 2.89% and VSS 2.46% with whole straps, top-signoff-1) | engine-signoff-3, engine-signoff-4, engine-signoff-5, engine-signoff-6, engine-ir-trial-1, top-signoff-1, top-signoff-4, top-signoff-5 |
+| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine 0.208% (1.455 mV), within its share, with no cell more than 1.2 um from a via stack of its rails (engine-signoff-4, engine-signoff-5, engine-signoff-6); 0.381% on VSS before, at clock buffers at the east end of rows against the memory `u_staging_1`, past the rail's last via stack (engine-signoff-3, engine-ir-trial-1). Top: VSS 0.691% (4.84 mV) and VDD 0.583% on top-route-5 (0.696% and 0.530% on top-route-4), within its share, with the engine's supply pins written in segments (VDD 2.89% and VSS 2.46% with whole straps, top-signoff-1) | engine-signoff-3, engine-signoff-4, engine-signoff-5, engine-signoff-6, engine-ir-trial-1, top-signoff-1, top-signoff-4, top-signoff-5, top-signoff-6 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
-| Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed levels fail on the clock trunk's layers: beyond pin access (wires of 1 um or less within 1 um of a pin, counted apart), 400 engine trunk wires lie off M5-M6 on engine-route-8 (391 on engine-route-6) and 350 top trunk wires off M6-M7 on top-route-4 (359 on top-route-3). The global router lowers a trunk net's layers for the whole net where the M6 supply straps leave no free track, and nets that drive registers as well as clock cells are routed as leaf nets (engine-trunk-trial-1). Reserved M7 tracks and padding hold | engine-place-3, top-place-1, engine-route-6, engine-route-8, top-route-3, top-route-4, engine-trunk-trial-1 |
+| Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed levels fail on the clock trunk's layers: beyond pin access (wires of 1 um or less within 1 um of a pin, counted apart), 400 engine trunk wires lie off M5-M6 on engine-route-8 (391 on engine-route-6) and 379 top trunk wires off M6-M7 on top-route-5 (350 on top-route-4, 359 on top-route-3). The global router lowers a trunk net's layers for the whole net where the M6 supply straps leave no free track, and nets that drive registers as well as clock cells are routed as leaf nets (engine-trunk-trial-1). Reserved M7 tracks and padding hold | engine-place-3, top-place-1, engine-route-6, engine-route-8, top-route-3, top-route-4, top-route-5, engine-trunk-trial-1 |
 | Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (routed netlists of engine-route-6 and top-route-4) | scan-shift-1, checks-5 |
 | Size | about 24,000 cells per engine and 14,000 at the top (estimate) | sign-off placement | engine 33,363 placed, top 29,047 placed without engines | engine-place-4, top-place-1 |
 
-The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-6) and the top (top-signoff-5), and each item that fails or has not run stands in `signoff/pending`.
+The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-6) and the top (top-signoff-6), and each item that fails or has not run stands in `signoff/pending`.
 
 The top's scan stitching connects the engines' scan inputs, which the RTL ties low, to the top's chains. Sign-off's functional comparison (`equiv`, `rtl`) holds those 32 pins low, as it holds `scan_enable` low, since the engines' own scan multiplexers ignore them while `scan_enable` is low (`[[inserted]]` in `signoff/cti_top.toml`); the project's scan shift check flushes every chain through the engines in test mode (scan-shift-2).
 
