@@ -637,3 +637,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - DRC pass, LVS pass
      - IR 0.691%, 659.2 mW; port skew 26.5 ps
      - e70d740
+   * - `checks-6 <checks-6.rst>`_
+     - both
+     - the project's own checks on engine-route-8 and top-route-5
+     - +15.9 flat
+     - 0 flat
+     - +3.6 (FF) flat
+     -
+     -
+     - flat skew 111.9 ps at SS (fail), 76.2 ps at FF; SLVT 20.5% and 15.4%
+     - e70d740

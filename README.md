@@ -4,14 +4,14 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top routed: eight engines in two mirrored rows around the spine, which carries the top's logic and its clock trunk (run top-route-5)](runs/top-route-5.png)
 
-The design is not signed off. The engine of engine-route-8 (engine-signoff-6, flow of commit 036a542) passes 25 checks at its own sign-off, among them setup (+16.7 ps), hold (+3.6 ps at FF), clocks, IR (0.208%), DRC and LVS; one net of `u_adder` is over the slew limit at SS (366.1 ps against 320 ps), which its second ECO round, swapping flavours only, left. A second round that buffers such nets and routes only them works at the top, but on the engine it stopped with DRT-1231 on a scan-enable pin that it had not changed (engine-eco-trial-1), as did the engine's route of only the changed nets in its first round, which stood at 575 markers; the engine's first round now routes every net again and reached no marker in 8 passes. The top built by `make` on those engine views (top-route-5), with the distributor's payload registers clocked 10 ps rather than 25 ps ahead and a second ECO round that repairs what its swaps leave, passes every check of its own sign-off (top-signoff-6) but levels and record: setup +16.4 ps, hold +5.2 ps at FF, no slew pin over, port skew 26.5 ps, IR 0.691%, DRC and LVS. It fails levels, since the engine's run fails. Flat timing over that pair is in checks-6 (see the table). The rules reports of both routed levels find clock-trunk wires off their layers (400 in the engine, 379 at the top), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. `make` at this commit rebuilds nothing of either level. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine of engine-route-8 (engine-signoff-6, flow of commit 036a542) passes 25 checks at its own sign-off, among them setup (+16.7 ps), hold (+3.6 ps at FF), clocks, IR (0.208%), DRC and LVS; one net of `u_adder` is over the slew limit at SS (366.1 ps against 320 ps), which its second ECO round, swapping flavours only, left. A second round that buffers such nets and routes only them works at the top, but on the engine it stopped with DRT-1231 on a scan-enable pin that it had not changed (engine-eco-trial-1), as did the engine's route of only the changed nets in its first round, which stood at 575 markers; the engine's first round now routes every net again and reached no marker in 8 passes. The top built by `make` on those engine views (top-route-5), with the distributor's payload registers clocked 10 ps rather than 25 ps ahead and a second ECO round that repairs what its swaps leave, passes every check of its own sign-off (top-signoff-6) but levels and record: setup +16.4 ps, hold +5.2 ps at FF, no slew pin over, port skew 26.5 ps, IR 0.691%, DRC and LVS. It fails levels, since the engine's run fails. Flat timing over that pair (checks-6) meets setup (+15.9 ps) and hold (+3.6 ps at FF), and its clock skew at SS is 111.9 ps against the 100 ps limit, between the top's earliest allocator registers and the engines' latest ingress registers. The rules reports of both routed levels find clock-trunk wires off their layers (400 in the engine, 379 at the top), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. `make` at this commit rebuilds nothing of either level. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +16.7 ps at sign-off on engine-route-8 (+11.2 ps on engine-route-6, -11.1 ps on engine-route-4); top +16.4 ps at sign-off on top-route-5, built on engine-route-8's views (+30.8 ps on top-route-4, +6.0 ps on top-route-3); flat over engine-route-6 and top-route-4 +11.2 ps, where the top's flow now holds its column resets into the engines to a cycle less 40 ps (-17.3 ps on those paths with top-route-3, checks-4) | engine-signoff-6, engine-signoff-5, engine-signoff-4, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5 |
-| Hold | SS and FF | sign-off timing | engine +3.6 ps at FF at sign-off on engine-route-8 (-0.2 ps on engine-route-6, one input port); hold cells after the engine's tree 1,135 of the kit's delay cells on engine-route-8, against 1,994 buffers with the same tree on engine-route-6 (its repair's message read 151) and 1,024 on engine-route-5; top +5.2 ps at FF at sign-off on top-route-5 (+5.2 ps on top-route-4, -0.7 ps on top-route-3; 1,516 hold cells after the tree, 37 at global route); flat over both levels +9.7 ps at SS and +3.3 ps at FF (checks-5) | engine-signoff-6, engine-signoff-5, engine-route-5, engine-route-6, engine-route-8, engine-hold-trial-1, top-route-3, top-route-4, top-route-5, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +16.7 ps at sign-off on engine-route-8 (+11.2 ps on engine-route-6, -11.1 ps on engine-route-4); top +16.4 ps at sign-off on top-route-5, built on engine-route-8's views (+30.8 ps on top-route-4, +6.0 ps on top-route-3); flat over engine-route-8 and top-route-5 +15.9 ps (checks-6), over engine-route-6 and top-route-4 +11.2 ps, where the top's flow now holds its column resets into the engines to a cycle less 40 ps (-17.3 ps on those paths with top-route-3, checks-4) | engine-signoff-6, engine-signoff-5, engine-signoff-4, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5 |
+| Hold | SS and FF | sign-off timing | engine +3.6 ps at FF at sign-off on engine-route-8 (-0.2 ps on engine-route-6, one input port); hold cells after the engine's tree 1,135 of the kit's delay cells on engine-route-8, against 1,994 buffers with the same tree on engine-route-6 (its repair's message read 151) and 1,024 on engine-route-5; top +5.2 ps at FF at sign-off on top-route-5 (+5.2 ps on top-route-4, -0.7 ps on top-route-3; 1,516 hold cells after the tree, 37 at global route); flat over both levels +9.0 ps at SS and +3.6 ps at FF (checks-6; +3.3 ps at FF in checks-5) | engine-signoff-6, engine-signoff-5, engine-route-5, engine-route-6, engine-route-8, engine-hold-trial-1, top-route-3, top-route-4, top-route-5, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | shift mode setup +5.45 ns in the engine (engine-signoff-6) and +5.01 ns at the top at SS (top-signoff-4); hold as in the functional mode | engine-signoff-6, top-signoff-4 |
 | Ingress input delay | 380 ps | sign-off timing | timed at the top's ports in both modes at every corner; setup met, hold met on every ingress port (top-signoff-4; top-signoff-5 meets hold everywhere) | top-signoff-4 |
@@ -20,8 +20,8 @@ The design is not signed off. The engine of engine-route-8 (engine-signoff-6, fl
 | Ingress ports to engine buffer | at most 6 cycles | RTL assertions, testbench | `c + 3` for column `c`, at most 6 | bench-1 |
 | Output-bank read to egress ports | at most 8 cycles | RTL assertions, testbench | `6 - c` for column `c`, at most 6 | bench-1 |
 | Arena pointer update | one cycle on registered requests | testbench (back-to-back grants) | one cycle, `+test=back_to_back` passes | bench-1 |
-| Clock skew, flat over both levels | at most 100 ps | own flat timing script | 113.2 ps at SS over 65,831 registers (537.6 to 650.8 ps), over the limit, and 81.3 ps at FF on engine-route-6 with top-route-4 (checks-5), where the distributor's gated branch came out 18.2 ps earlier; 98.6 ps at SS and 84.7 ps at FF on engine-route-6 with top-route-3 and sign-off's parasitics, within the limit (checks-4); 113.2 ps on the pair before (top-route-trial-4 with engine-route-4), whose engines spread 100.4 ps each. The balanced engine tree spreads 67.9 ps at the engine's own sign-off on engine-route-8 (53.6 ps on engine-route-6); the top's own registers spread 88.5 ps | checks-5, checks-4, engine-signoff-6, engine-signoff-5, top-signoff-4, engine-clock-1, top-route-trial-4 |
-| SLVT share | at most 35% of cells at each level | own script | engine 19.8%, top 16.0% on the final databases | checks-5 |
+| Clock skew, flat over both levels | at most 100 ps | own flat timing script | 111.9 ps at SS over 65,831 registers (516.2 to 628.1 ps), over the limit, and 76.2 ps at FF on engine-route-8 with top-route-5 (checks-6): the earliest are `u_allocator` arena registers and the latest engine ingress registers, the engines spread over 85.9 ps and the top's registers over 79.4 ps; 113.2 ps at SS on engine-route-6 with top-route-4 (checks-5), where the distributor's payload registers were the earliest; 98.6 ps at SS and 84.7 ps at FF on engine-route-6 with top-route-3 and sign-off's parasitics, within the limit (checks-4); 113.2 ps on the pair before (top-route-trial-4 with engine-route-4), whose engines spread 100.4 ps each. The balanced engine tree spreads 67.9 ps at the engine's own sign-off on engine-route-8 (53.6 ps on engine-route-6); the top's own registers spread 88.5 ps | checks-6, checks-5, checks-4, engine-signoff-6, engine-signoff-5, top-signoff-4, engine-clock-1, top-route-trial-4 |
+| SLVT share | at most 35% of cells at each level | own script | engine 20.5%, top 15.4% on the final databases | checks-6 |
 | Engine starting utilization | 52% | sign-off placement, floorplan check | 52.00% at floorplan, 52.48% after placement | engine-place-4 |
 | Channels between engines | at most 12 um | floorplan check, own channel check | 11.880 um | top-place-3 |
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
