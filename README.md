@@ -10,8 +10,8 @@ The design is not signed off. The engine of engine-route-8 (engine-signoff-6, fl
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +16.7 ps at sign-off on engine-route-8 (+11.2 ps on engine-route-6, -11.1 ps on engine-route-4); top +16.4 ps at sign-off on top-route-5, built on engine-route-8's views (+30.8 ps on top-route-4, +6.0 ps on top-route-3); flat over engine-route-8 and top-route-5 +15.9 ps (checks-6), over engine-route-6 and top-route-4 +11.2 ps, where the top's flow now holds its column resets into the engines to a cycle less 40 ps (-17.3 ps on those paths with top-route-3, checks-4) | engine-signoff-6, engine-signoff-5, engine-signoff-4, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5 |
-| Hold | SS and FF | sign-off timing | engine +3.6 ps at FF at sign-off on engine-route-8 (-0.2 ps on engine-route-6, one input port); hold cells after the engine's tree 1,135 of the kit's delay cells on engine-route-8, against 1,994 buffers with the same tree on engine-route-6 (its repair's message read 151) and 1,024 on engine-route-5; top +5.2 ps at FF at sign-off on top-route-5 (+5.2 ps on top-route-4, -0.7 ps on top-route-3; 1,516 hold cells after the tree, 37 at global route); flat over both levels +9.0 ps at SS and +3.6 ps at FF (checks-6; +3.3 ps at FF in checks-5) | engine-signoff-6, engine-signoff-5, engine-route-5, engine-route-6, engine-route-8, engine-hold-trial-1, top-route-3, top-route-4, top-route-5, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +16.7 ps at sign-off on engine-route-8 (+11.2 ps on engine-route-6, -11.1 ps on engine-route-4); top +16.4 ps at sign-off on top-route-5, built on engine-route-8's views (+30.8 ps on top-route-4, +6.0 ps on top-route-3); flat over engine-route-8 and top-route-5 +15.9 ps (checks-6), over engine-route-6 and top-route-4 +11.2 ps, where the top's flow now holds its column resets into the engines to a cycle less 40 ps (-17.3 ps on those paths with top-route-3, checks-4) | engine-signoff-6, engine-signoff-5, engine-signoff-4, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5, checks-6 |
+| Hold | SS and FF | sign-off timing | engine +3.6 ps at FF at sign-off on engine-route-8 (-0.2 ps on engine-route-6, one input port); hold cells after the engine's tree 1,135 of the kit's delay cells on engine-route-8, against 1,994 buffers with the same tree on engine-route-6 (its repair's message read 151) and 1,024 on engine-route-5; top +5.2 ps at FF at sign-off on top-route-5 (+5.2 ps on top-route-4, -0.7 ps on top-route-3; 1,516 hold cells after the tree, 37 at global route); flat over both levels +9.0 ps at SS and +3.6 ps at FF (checks-6; +3.3 ps at FF in checks-5) | engine-signoff-6, engine-signoff-5, engine-route-5, engine-route-6, engine-route-8, engine-hold-trial-1, top-route-3, top-route-4, top-route-5, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5, checks-6 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | shift mode setup +5.45 ns in the engine (engine-signoff-6) and +5.01 ns at the top at SS (top-signoff-4); hold as in the functional mode | engine-signoff-6, top-signoff-4 |
 | Ingress input delay | 380 ps | sign-off timing | timed at the top's ports in both modes at every corner; setup met, hold met on every ingress port (top-signoff-4; top-signoff-5 meets hold everywhere) | top-signoff-4 |
@@ -28,7 +28,7 @@ The design is not signed off. The engine of engine-route-8 (engine-signoff-6, fl
 | Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine 0.208% (1.455 mV), within its share, with no cell more than 1.2 um from a via stack of its rails (engine-signoff-4, engine-signoff-5, engine-signoff-6); 0.381% on VSS before, at clock buffers at the east end of rows against the memory `u_staging_1`, past the rail's last via stack (engine-signoff-3, engine-ir-trial-1). Top: VSS 0.691% (4.84 mV) and VDD 0.583% on top-route-5 (0.696% and 0.530% on top-route-4), within its share, with the engine's supply pins written in segments (VDD 2.89% and VSS 2.46% with whole straps, top-signoff-1) | engine-signoff-3, engine-signoff-4, engine-signoff-5, engine-signoff-6, engine-ir-trial-1, top-signoff-1, top-signoff-4, top-signoff-5, top-signoff-6 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
 | Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed levels fail on the clock trunk's layers: beyond pin access (wires of 1 um or less within 1 um of a pin, counted apart), 400 engine trunk wires lie off M5-M6 on engine-route-8 (391 on engine-route-6) and 379 top trunk wires off M6-M7 on top-route-5 (350 on top-route-4, 359 on top-route-3). The global router lowers a trunk net's layers for the whole net where the M6 supply straps leave no free track, and nets that drive registers as well as clock cells are routed as leaf nets (engine-trunk-trial-1). Reserved M7 tracks and padding hold | engine-place-3, top-place-1, engine-route-6, engine-route-8, top-route-3, top-route-4, top-route-5, engine-trunk-trial-1 |
-| Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (routed netlists of engine-route-6 and top-route-4) | scan-shift-1, checks-5 |
+| Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (routed netlists of engine-route-8 and top-route-5) | scan-shift-1, checks-6 |
 | Size | about 24,000 cells per engine and 14,000 at the top (estimate) | sign-off placement | engine 33,363 placed, top 29,047 placed without engines | engine-place-4, top-place-1 |
 
 The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-6) and the top (top-signoff-6), and each item that fails or has not run stands in `signoff/pending`.
