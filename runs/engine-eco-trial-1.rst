@@ -9,3 +9,8 @@ Both made the same changes: 18 flavour swaps (+14.5 ps setup, +3.6 ps hold, the 
 - Route of every net: 19,251 and 2,842 markers after two passes; stopped about an hour in, so that the top's sign-off had the cores.
 
 Neither gave a database. What they show: any route of changed nets on this engine meets DRT-1231 on the same pin, and the route after the flow's release of that net has not ended clean; why the pin loses its access point was not found.
+
+A fresh session
+---------------
+
+A third session (after this session's sign-offs, cores 10-14, five threads) ran the same repairing round up to its route, wrote the database there and stopped; a new session read that database and ran the detailed route with the flow's arguments. Before the route, 24 signal nets had no wire (the 9 that the ECO released, and 15 others), and the scan-enable net ``u_ingress/net6595`` still had its wire. The route stopped with the same error on the same pin (``u_ingress/g_entry[1].data[450]$_DFF_P_/SE``, DRT-1231). So the error does not come from a route repeated in one session. It comes in the first route of the changed nets from this database, on a pin whose net keeps its wire. Which router worker releases that net, and why the pin then has no access point, was not found.
