@@ -619,12 +619,12 @@ These are the runs of the flow and the testbench that decided something, with th
      - e70d740
    * - `engine-eco-trial-1 <engine-eco-trial-1.rst>`_
      - engine
-     - scratch second ECO rounds with repair on engine-route-8's first-round database (stopped)
+     - scratch second ECO rounds with repair on engine-route-8's first-round database; changed-net route clean once the scan-enable net is released first
      - +14.5 (after swaps)
      - 0
      - +3.6 (FF, after swaps)
      - 0
-     - DRT-1231 on the same scan-enable pin; no database
+     - DRT-1231 on the same scan-enable pin; released first, 0 markers in 4 passes; no database written
      - 5 new cells
      - 036a542 with eco_round2_repair set in a wrapper
    * - `top-signoff-6 <top-signoff-6.rst>`_
