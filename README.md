@@ -4,7 +4,7 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top routed: eight engines in two mirrored rows around the spine, which carries the top's logic and its clock trunk (run top-route-5)](runs/top-route-5.png)
 
-The design is not signed off. The engine of engine-route-8 (engine-signoff-6, flow of commit 036a542) passes 25 checks at its own sign-off, among them setup (+16.7 ps), hold (+3.6 ps at FF), clocks, IR (0.208%), DRC and LVS; one net of `u_adder` is over the slew limit at SS (366.1 ps against 320 ps), which its second ECO round, swapping flavours only, left. A second round that buffers such nets and routes only them works at the top, but on the engine it stopped with DRT-1231 on a scan-enable pin that it had not changed (engine-eco-trial-1), as did the engine's route of only the changed nets in its first round, which stood at 575 markers; the engine's first round now routes every net again and reached no marker in 8 passes. The top built by `make` on those engine views (top-route-5), with the distributor's payload registers clocked 10 ps rather than 25 ps ahead and a second ECO round that repairs what its swaps leave, passes every check of its own sign-off (top-signoff-6) but levels and record: setup +16.4 ps, hold +5.2 ps at FF, no slew pin over, port skew 26.5 ps, IR 0.691%, DRC and LVS. It fails levels, since the engine's run fails. Flat timing over that pair (checks-6) meets setup (+15.9 ps) and hold (+3.6 ps at FF), and its clock skew at SS is 111.9 ps against the 100 ps limit, between the top's earliest allocator registers and the engines' latest ingress registers. The rules reports of both routed levels find clock-trunk wires off their layers (400 in the engine, 379 at the top), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. `make` at this commit rebuilds nothing of either level. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine of engine-route-8 (engine-signoff-6, flow of commit 036a542) passes 25 checks at its own sign-off, among them setup (+16.7 ps), hold (+3.6 ps at FF), clocks, IR (0.208%), DRC and LVS; one net of `u_adder` is over the slew limit at SS (366.1 ps against 320 ps), which its second ECO round, swapping flavours only, left. A second round that buffers such nets and routes only them works at the top, but on the engine it stopped with DRT-1231 on a scan-enable pin that it had not changed, and routed clean in 4 passes in a scratch session that released that pin's net before the route (engine-eco-trial-1), as did the engine's route of only the changed nets in its first round, which stood at 575 markers; the engine's first round now routes every net again and reached no marker in 8 passes. The top built by `make` on those engine views (top-route-5), with the distributor's payload registers clocked 10 ps rather than 25 ps ahead and a second ECO round that repairs what its swaps leave, passes every check of its own sign-off (top-signoff-6) but levels and record: setup +16.4 ps, hold +5.2 ps at FF, no slew pin over, port skew 26.5 ps, IR 0.691%, DRC and LVS. It fails levels, since the engine's run fails. Flat timing over that pair (checks-6) meets setup (+15.9 ps) and hold (+3.6 ps at FF), and its clock skew at SS is 111.9 ps against the 100 ps limit, between the top's earliest allocator registers and the engines' latest ingress registers. The rules reports of both routed levels find clock-trunk wires off their layers (400 in the engine, 379 at the top), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. `make` at this commit rebuilds nothing of either level. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
