@@ -22,6 +22,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set eco_level cti_engine
+set eco_level_script flow/engine/eco.tcl
 # Slew repair on extracted parasitics holds this share (%) under the limit
 set eco_slew_margin 5
 # The specification's clock slew at register clock pins (ps)
@@ -43,6 +44,12 @@ set eco_clock_slew 60
 set eco_resize_drivers 1
 set eco_route_all 1
 set eco_fall_back 1
+# The second round repairs what its swaps leave and routes only those nets
+# again. Its swaps left one u_adder net over the slew limit at SS in
+# engine-route-8 (366.1 ps against 320, engine-signoff-6); a repairing round
+# on that database routed its changed nets clean in a new session
+# (engine-eco-trial-1).
+set eco_round2_repair 1
 proc eco_global_route {} {
   dict for {layers adjustment} $::routing_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment

@@ -96,7 +96,7 @@ $(ENGINE_BUILD)/5_2_route.spef: $(ENGINE_BUILD)/5_2_route.odb $(call content_sta
 
 # The ECO stage always runs on the routed database, and keeps it unchanged
 # when nothing fails
-$(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_2_route.odb $(ENGINE_BUILD)/5_2_route.spef $(call content_stamp,engine_eco,flow/engine/eco.tcl flow/common/eco.tcl flow/engine/routing.tcl $(ENGINE_BACK_COMMON))
+$(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_2_route.odb $(ENGINE_BUILD)/5_2_route.spef $(call content_stamp,engine_eco,flow/engine/eco.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/engine/routing.tcl $(ENGINE_BACK_COMMON))
 	$(call run_stage,$(ENGINE_BUILD)/logs/5_3_eco.log,flow/engine/eco.tcl,$(ENGINE_ENV) INPUT_ODB=$< INPUT_SPEF=$(ENGINE_BUILD)/5_2_route.spef OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 # Second ECO round, on the first round's database and its own extraction:
@@ -104,7 +104,7 @@ $(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_2_route.odb $(ENGINE_BUILD)/5_2_r
 $(ENGINE_BUILD)/5_3_eco.spef: $(ENGINE_BUILD)/5_3_eco.odb $(call content_stamp,engine_eco_extract,flow/engine/extract.tcl $(ENGINE_BACK_COMMON))
 	$(call run_stage,$(ENGINE_BUILD)/logs/5_3_eco_extract.log,flow/engine/extract.tcl,$(ENGINE_ENV) INPUT_ODB=$< OUTPUT_SPEF=$@ SDC_FILE=constraints/cti_engine_func.sdc STAGE=5_3_eco,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
-$(ENGINE_BUILD)/5_4_eco.odb: $(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BUILD)/5_3_eco.spef $(call content_stamp,engine_eco2,flow/engine/eco.tcl flow/common/eco.tcl flow/engine/routing.tcl $(ENGINE_BACK_COMMON))
+$(ENGINE_BUILD)/5_4_eco.odb: $(ENGINE_BUILD)/5_3_eco.odb $(ENGINE_BUILD)/5_3_eco.spef $(call content_stamp,engine_eco2,flow/engine/eco.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/engine/routing.tcl $(ENGINE_BACK_COMMON))
 	$(call run_stage,$(ENGINE_BUILD)/logs/5_4_eco.log,flow/engine/eco.tcl,$(ENGINE_ENV) INPUT_ODB=$< INPUT_SPEF=$(ENGINE_BUILD)/5_3_eco.spef OUTPUT_ODB=$@ SDC_FILE=constraints/cti_engine_func.sdc ECO_ROUND=2 ECO_STAGE=5_4_eco,$(ENGINE_CPUS),$(ENGINE_THREADS))
 
 $(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/5_4_eco.odb $(call content_stamp,engine_final,flow/engine/final.tcl $(ENGINE_BACK_COMMON))

@@ -25,6 +25,7 @@ set_propagated_clock [all_clocks]
 set_engine_reset_margin
 
 set eco_level cti_top
+set eco_level_script flow/top/eco.tcl
 # Slew repair on extracted parasitics holds this share (%) under the limit.
 # At 5%, four of 158 repaired pins came out of the ECO's route up to 12% over
 # (record top-route-1): the routed wires of the new buffers run longer than

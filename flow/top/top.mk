@@ -113,7 +113,7 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(call content_stamp,top
 
 # The ECO stage always runs on the routed database; it keeps the database
 # unchanged when nothing fails
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(call content_stamp,top_eco,flow/top/eco.tcl flow/top/names.tcl flow/top/restructure.tcl flow/common/eco.tcl flow/top/margins.tcl $(TOP_BACK_COMMON))
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(call content_stamp,top_eco,flow/top/eco.tcl flow/top/names.tcl flow/top/restructure.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/top/margins.tcl $(TOP_BACK_COMMON))
 	$(call run_stage,$(TOP_BUILD)/logs/5_3_eco.log,flow/top/eco.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< INPUT_SPEF=$(TOP_BUILD)/5_2_route.spef OUTPUT_ODB=$@,$(TOP_CPUS),$(TOP_THREADS))
 
 # Second ECO round, on the first round's database and its own extraction:
@@ -121,7 +121,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
 $(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb $(call content_stamp,top_eco_extract,flow/top/extract.tcl flow/top/names.tcl $(TOP_BACK_COMMON))
 	$(call run_stage,$(TOP_BUILD)/logs/5_3_eco_extract.log,flow/top/extract.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< OUTPUT_SPEF=$@ STAGE=5_3_eco,$(TOP_CPUS),$(TOP_THREADS))
 
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(call content_stamp,top_eco2,flow/top/eco.tcl flow/top/names.tcl flow/top/restructure.tcl flow/common/eco.tcl flow/top/margins.tcl $(TOP_BACK_COMMON))
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(call content_stamp,top_eco2,flow/top/eco.tcl flow/top/names.tcl flow/top/restructure.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/top/margins.tcl $(TOP_BACK_COMMON))
 	$(call run_stage,$(TOP_BUILD)/logs/5_4_eco.log,flow/top/eco.tcl,$(TOP_BACK_ENV) INPUT_ODB=$< INPUT_SPEF=$(TOP_BUILD)/5_3_eco.spef OUTPUT_ODB=$@ ECO_ROUND=2 ECO_STAGE=5_4_eco,$(TOP_CPUS),$(TOP_THREADS))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_4_eco.odb $(call content_stamp,top_final,flow/top/final.tcl flow/top/names.tcl $(TOP_BACK_COMMON))
