@@ -398,7 +398,8 @@ if {$late_derate eq ""} {
 }
 set insertion [expr {$insertion * $late_derate}]
 set balance [open $::env(REPORT_DIR)/4_cts_balance.txt w]
-puts $balance [format "engine insertion at SS %.1f ps with the late derate of %s" $insertion $late_derate]
+puts $balance [format "engine insertion at SS %.1f ps with the late derate of %s, matched %.1f ps later" $insertion $late_derate $engine_latency_bias]
+set insertion [expr {$insertion + $engine_latency_bias}]
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
   estimate_parasitics -placement
   sta::find_timing_cmd 1

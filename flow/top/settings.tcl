@@ -73,6 +73,14 @@ set balance_tolerance 15.0
 # placement balance leaves up to half a delay step either way, and routing
 # moved the group by another 13 ps. 10 ps is asked for now.
 set early_groups {{gate u_distributor/*} 10.0}
+# The engines' registers are matched as if this much later (ps) than their
+# clk pin plus the middle of the view's insertion delay. Over the routed
+# engine-route-8 and top-route-5 (checks-6, SS) the engines' registers
+# arrived from 542.2 to 628.1 ps and the top's from 516.2 to 595.6 ps, so
+# the top's stood 29 ps ahead on the middle of each range and the flat skew
+# was 111.9 ps. One delay step later, the union of the two ranges would
+# span about 94 ps.
+set engine_latency_bias 18.0
 set hold_margin 10
 
 # Routing
