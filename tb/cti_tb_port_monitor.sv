@@ -80,7 +80,11 @@ module cti_tb_port_monitor #(
       assert (ingress_ready || ingress_credit == '0)
       else cti_top_tb.fail($sformatf("ingress credit pulse 0x%02h while ingress_ready is low", ingress_credit));
 
-      // Four credits for every engine within the first cycles after ingress_ready rises
+      // Four credits for every engine within the first cycles after ingress_ready rises; a core reset
+      // inside that window cuts it short, and its credits are then not judged
+      if (!ingress_ready) begin
+        credit_window = 0;
+      end
       if (ingress_ready && !ingress_was_ready) begin
         credit_window = READY_CYCLES;
         for (int engine = 0; engine < ENGINES; engine++) begin

@@ -28,6 +28,8 @@ module cti_tb_ring_master
   logic [15:0] received [$];
   int accesses;
   int requests_sent;
+  int words_taken;
+  realtime word_edge [2];
   longint last_response_cycle;
   bit random_backpressure;
   bit verbose;
@@ -54,6 +56,9 @@ module cti_tb_ring_master
     awaiting = 0;
     accesses = 0;
     requests_sent = 0;
+    words_taken = 0;
+    word_edge[0] = 0.0;
+    word_edge[1] = 0.0;
     last_response_cycle = 0;
     random_backpressure = 1'b0;
     verbose = $test$plusargs("verbose");
@@ -220,6 +225,8 @@ module cti_tb_ring_master
       align();
     end
     send_word(operation.word0, !random_backpressure);
+    word_edge[0] = $realtime - DRIVE_DELAY;
+    words_taken = words_taken + 1;
 
     // Under back-pressure the master also pauses between the words of a packet
     if (random_backpressure) begin
@@ -228,6 +235,8 @@ module cti_tb_ring_master
       end
     end
     send_word(operation.word1, 1'b0);
+    word_edge[1] = $realtime - DRIVE_DELAY;
+    words_taken = words_taken + 1;
     requests_sent = requests_sent + 1;
     receive_packet(response0, response1, timed_out);
     awaiting = awaiting - 1;
@@ -340,6 +349,21 @@ module cti_tb_ring_master
     end
     observed_next[arena].delete();
   endtask
+
+  // Ring reset under the testbench's control, and a first word offered ahead of an access
+  function automatic void hold_reset();
+    ring_rst_n = 1'b0;
+    awaiting = 0;
+  endfunction
+
+  function automatic void offer(input logic [15:0] word0);
+    ring_in_valid = 1'b1;
+    ring_in_data = word0;
+  endfunction
+
+  function automatic void end_reset();
+    ring_rst_n = 1'b1;
+  endfunction
 
   task automatic ring_reset(input int length);
     #(3.1);

@@ -37,11 +37,22 @@ module cti_top_tb
   localparam logic [7:0] OP_LIMIT = 8'h11;
   localparam logic [7:0] OP_RING_BACKPRESSURE = 8'h12;
   localparam logic [7:0] OP_WAIT_EGRESS = 8'h13;
+  localparam logic [7:0] OP_WRITE_ACROSS_RESET = 8'h14;
+  localparam logic [7:0] OP_WRITE_AFTER_POWER_UP = 8'h15;
 
   // Reset triggers; 0 is at once
   localparam int TRIGGER_ENGINE_BEATS = 1;
   localparam int TRIGGER_EGRESS_BEATS = 2;
   localparam int TRIGGER_CYCLES = 3;
+
+  // Ring write trials
+  localparam real RING_PERIOD = 10.0;
+  localparam real EDGE_MARGIN = 0.1;
+  localparam real CLOCK_GUARD = 0.02;
+  localparam int NO_BOUND = 255;
+  localparam int ISOLATED = 0;
+  localparam int INSIDE_ABORT = 1;
+  localparam int POWER_UP = 2;
 
   // Clocks and resets
   logic clk;
@@ -51,6 +62,7 @@ module cti_top_tb
   real period_ns;
   real high_ns;
   real low_ns;
+  realtime clk_rise;
 
   // Ports
   logic         ingress_valid;
@@ -89,6 +101,10 @@ module cti_top_tb
   longint reset_cycle;
   int reset_length;
   int core_resets;
+  string trial_kind [3] = '{"after an isolated core reset", "after a core reset inside an earlier abort", "after power-up"};
+  int write_trials [3];
+  int error_answers [3];
+  real latest_error [3];
 
   cti_top dut (
     .clk             (clk),
@@ -200,11 +216,21 @@ module cti_top_tb
   endfunction
 
   task automatic finish_run();
+    string summary;
     if (u_checker.outstanding() != 0) begin
       fail($sformatf("%0d expected instances never completed", u_checker.outstanding()));
     end
     if (u_l2_port.worst_latency > 0) begin
       $display("egress credit to beat: at most %0d cycles with one credit outstanding", u_l2_port.worst_latency);
+    end
+    for (int kind = ISOLATED; kind <= POWER_UP; kind++) begin
+      if (write_trials[kind] != 0) begin
+        summary = $sformatf("ring writes %s: %0d trials, %0d answered with the error bit", trial_kind[kind], write_trials[kind], error_answers[kind]);
+        if (error_answers[kind] != 0) begin
+          summary = {summary, $sformatf(", the latest with its second word %0.2f ring cycles after rst_n rose", latest_error[kind])};
+        end
+        $display("%s", summary);
+      end
     end
     if (errors == 0) begin
       $display("BENCH PASS %s: %0d ingress beats, %0d instances, %0d egress beats of which %0d lines, %0d ring accesses, %0d core resets, %0d cycles", test, u_front_end.total_sent, u_checker.all_completions.size(), u_checker.beats, u_checker.lines_written, u_ring.accesses, core_resets, u_checker.cycle);
@@ -226,9 +252,11 @@ module cti_top_tb
     end
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns = period_ns - high_ns;
+    clk_rise = 0.0;
     forever begin
       #(low_ns);
       clk = 1'b1;
+      clk_rise = $realtime;
       #(high_ns);
       clk = 1'b0;
     end
@@ -239,9 +267,9 @@ module cti_top_tb
     #(3.7);
     forever begin
       ring_clk = 1'b1;
-      #(5.0);
+      #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
-      #(5.0);
+      #(RING_PERIOD / 2.0);
     end
   end
 
@@ -260,6 +288,10 @@ module cti_top_tb
   // rst_n moves between clock edges, as an asynchronous reset does
   task automatic assert_core_reset(input bit junk, input bit eager);
     #(period_ns * 0.37);
+    enter_core_reset(junk, eager);
+  endtask
+
+  task automatic enter_core_reset(input bit junk, input bit eager);
     rst_n = 1'b0;
     if (u_ring.verbose) begin
       $display("%0.1f ns: rst_n falls", $realtime);
@@ -404,6 +436,220 @@ module cti_top_tb
     end
   endtask
 
+  // rst_n is kept off the rising edge of clk, where the port monitor would sample it in a race with the readies
+  task automatic clear_of_clock_edge();
+    if ($realtime - clk_rise < CLOCK_GUARD || $realtime - clk_rise > period_ns - CLOCK_GUARD) begin
+      #(2.0 * CLOCK_GUARD);
+    end
+  endtask
+
+  // Core reset of a whole number of core cycles, at any phase of clk
+  task automatic pulse_core_reset(input int length, input bit await_ready, output realtime fall, output realtime rise);
+    clear_of_clock_edge();
+    reset_length = length;
+    enter_core_reset(1'b0, 1'b0);
+    fall = $realtime;
+    #(length * period_ns);
+    rst_n = 1'b1;
+    rise = $realtime;
+    if (await_ready) begin
+      wait_ready();
+    end
+  endtask
+
+  function automatic ring_op_t enable_access(input int arena, input bit write);
+    ring_op_t operation;
+    operation = '0;
+    operation.action = ACTION_ACCESS;
+    operation.check = CHECK_NONE;
+    operation.word0 = {write ? 2'd1 : 2'd0, 6'd0, 8'(8 * arena + 7)};
+    operation.word1 = 16'(write);
+    operation.flags[FLAG_ERROR_EITHER] = 1'b1;
+    return operation;
+  endfunction
+
+  // Outcome of a write of 1 to an arena's enable around a core reset: a refused write is lost and an accepted one holds
+  task automatic judge_write(input int arena, input int kind, input string trial, input logic [15:0] response0, input realtime fall, input realtime rise, input realtime second_word, input int bound);
+    ring_op_t operation;
+    logic [15:0] read0;
+    logic [15:0] read1;
+    bit error;
+    real arrival;
+    string label;
+
+    error = response0[13];
+    arrival = (second_word - rise) / RING_PERIOD;
+    label = $sformatf("write of 0x%02h, %s, second word %0.2f ring cycles after rst_n rose", 8 * arena + 7, trial, arrival);
+    write_trials[kind]++;
+    if (error) begin
+      if (error_answers[kind] == 0 || arrival > latest_error[kind]) begin
+        latest_error[kind] = arrival;
+      end
+      error_answers[kind]++;
+    end
+
+    // An access made while rst_n is low is refused, however short the reset
+    if (!error && fall < second_word - EDGE_MARGIN && rise > second_word + EDGE_MARGIN) begin
+      fail($sformatf("%s: made during the core reset but answered without the error bit", label));
+    end
+    if (bound != NO_BOUND && error && arrival > real'(bound)) begin
+      fail($sformatf("%s: answered with the error bit, later than %0d ring cycles after the reset", label, bound));
+    end
+
+    operation = enable_access(arena, 1'b0);
+    u_ring.access(operation, read0, read1);
+    if (read0[13]) begin
+      fail($sformatf("%s: its read-back answered with the error bit", label));
+    end else if (error && read1 != 16'd0) begin
+      fail($sformatf("%s: answered with the error bit but reads back %0d", label, read1));
+    end else if (!error && read1 != 16'd1) begin
+      fail($sformatf("%s: answered normally but reads back %0d", label, read1));
+    end
+  endtask
+
+  // Write with its second word a chosen number of ring edges after a pivot edge, and a short core reset at a
+  // phase after the pivot. The pivot is counted from the readies after an earlier reset, or from its rise, so
+  // that the second reset falls while the earlier one's abort is still acknowledged
+  task automatic write_across_reset(input int arena, input logic [87:0] plan);
+    ring_op_t operation;
+    logic [15:0] response0;
+    logic [15:0] response1;
+    int first_length;
+    real first_phase;
+    int gap;
+    int length;
+    real offset;
+    int second_edge;
+    int read_wait;
+    int bound;
+    bit from_rise;
+    string reference;
+    realtime first_fall;
+    realtime first_rise;
+    realtime pivot;
+    realtime fall;
+    realtime rise;
+    realtime word_edge [2];
+
+    first_length = int'(plan[7:0]);
+    first_phase = real'(int'(plan[23:8])) / 1000.0;
+    gap = int'(plan[31:24]);
+    length = int'(plan[39:32]);
+    offset = real'(int'(plan[55:40])) / 1000.0;
+    second_edge = int'(plan[63:56]);
+    read_wait = int'(plan[71:64]);
+    bound = int'(plan[79:72]);
+    from_rise = plan[80];
+    reference = "readies";
+    if (from_rise) begin
+      reference = "first rise";
+    end
+    if (gap + second_edge < 3) begin
+      fail($sformatf("write trial cannot put its second word %0d ring edges after a pivot %0d edges away", second_edge, gap));
+      return;
+    end
+    operation = enable_access(arena, 1'b1);
+
+    if (first_length != 0) begin
+      @(posedge ring_clk);
+      #(first_phase);
+      pulse_core_reset(first_length, !from_rise, first_fall, first_rise);
+    end
+
+    // The ring master drives a word one edge after it starts and the node takes it at the next
+    fork
+      begin
+        repeat (gap + second_edge - 3) @(posedge ring_clk);
+        u_ring.access(operation, response0, response1);
+        word_edge = u_ring.word_edge;
+      end
+      begin
+        repeat (gap) @(posedge ring_clk);
+        pivot = $realtime;
+        #(offset);
+        pulse_core_reset(length, 1'b1, fall, rise);
+        repeat (read_wait) @(posedge ring_clk);
+      end
+    join
+
+    if (word_edge[1] - pivot > second_edge * RING_PERIOD + EDGE_MARGIN || word_edge[1] - pivot < second_edge * RING_PERIOD - EDGE_MARGIN) begin
+      fail($sformatf("write trial: second word taken %0.1f ns after the pivot edge, planned %0d ring cycles", word_edge[1] - pivot, second_edge));
+    end
+    judge_write(arena, first_length != 0 ? INSIDE_ABORT : ISOLATED, $sformatf("resets of %0d and %0d cycles, the second %0.2f ns after ring edge %0d past the %s, second word %0d edges later", first_length, length, offset, gap, reference, second_edge), response0, fall, rise, word_edge[1], bound);
+  endtask
+
+  // First write after power-up, while the power-up abort is still acknowledged, with a short core reset near
+  // the edge that takes its second word. With no lead the first word waits at the node through the ring reset,
+  // otherwise it is offered that many ring edges after ring_in_ready is seen high
+  task automatic write_after_power_up(input int arena, input logic [63:0] plan);
+    ring_op_t operation;
+    logic [15:0] response0;
+    logic [15:0] response1;
+    int ring_delay;
+    real rise_phase;
+    int length;
+    real offset;
+    int read_wait;
+    int lead;
+    int taken;
+    realtime fall;
+    realtime rise;
+    realtime word_edge [2];
+
+    ring_delay = int'(plan[7:0]);
+    rise_phase = real'(int'(plan[23:8])) / 1000.0;
+    length = int'(plan[31:24]);
+    offset = real'(int'(signed'(plan[47:32]))) / 1000.0;
+    read_wait = int'(plan[55:48]);
+    lead = int'(plan[63:56]);
+    operation = enable_access(arena, 1'b1);
+
+    // Both resets low, the ring's for at least 4 ring cycles
+    @(posedge ring_clk);
+    #(3.1);
+    u_ring.hold_reset();
+    if (lead == 0) begin
+      u_ring.offer(operation.word0);
+    end
+    #(0.4);
+    clear_of_clock_edge();
+    enter_core_reset(1'b0, 1'b0);
+    repeat (3) @(posedge ring_clk);
+    #(rise_phase);
+    rst_n = 1'b1;
+    repeat (ring_delay) @(posedge ring_clk);
+    #(4.3);
+    taken = u_ring.words_taken;
+    u_ring.end_reset();
+
+    fork
+      begin
+        if (lead != 0) begin
+          do begin
+            u_ring.align();
+          end while (!ring_in_ready);
+          repeat (lead) begin
+            u_ring.align();
+          end
+          u_ring.offer(operation.word0);
+        end
+        u_ring.access(operation, response0, response1);
+        word_edge = u_ring.word_edge;
+      end
+      begin
+        wait (u_ring.words_taken != taken);
+        #(u_ring.word_edge[0] + RING_PERIOD + offset - $realtime);
+        pulse_core_reset(length, 1'b1, fall, rise);
+        repeat (read_wait) @(posedge ring_clk);
+      end
+    join
+
+    if (fall - word_edge[1] > offset + 2.0 * CLOCK_GUARD + 0.001 || fall - word_edge[1] < offset - 0.001) begin
+      fail($sformatf("power-up trial: rst_n fell %0.3f ns from the edge that took the second word, planned %0.3f ns", fall - word_edge[1], offset));
+    end
+    judge_write(arena, POWER_UP, $sformatf("ring reset %0d edges after the core reset, first word %0d edges after ring_in_ready, then a reset of %0d cycles %0.2f ns from the second word", ring_delay, lead, length, offset), response0, fall, rise, word_edge[1], NO_BOUND);
+  endtask
+
   // An access made while the core is held in reset is refused
   task automatic ring_access_in_reset(input int arena);
     ring_op_t operation;
@@ -454,6 +700,11 @@ module cti_top_tb
     $assertoff;
     errors = 0;
     core_resets = 0;
+    for (int kind = ISOLATED; kind <= POWER_UP; kind++) begin
+      write_trials[kind] = 0;
+      error_answers[kind] = 0;
+      latest_error[kind] = 0.0;
+    end
     cycle_limit = 64'd2_000_000;
     measure_from = 0;
     reset_cycle = 0;
@@ -623,6 +874,18 @@ module cti_top_tb
               last = u_checker.all_completions[$];
               $display("FIGURE cycles_per_cluster %0.2f", real'(last - first) / real'(counted - 1));
             end
+          end
+        end
+        // The trials drive the ring themselves, so the queued requests must have finished
+        OP_WRITE_ACROSS_RESET, OP_WRITE_AFTER_POWER_UP: begin
+          if (!u_ring.idle()) begin
+            fail("ring write trial with ring requests still queued");
+            finish_run();
+          end
+          if (op == OP_WRITE_ACROSS_RESET) begin
+            write_across_reset(int'(unit), payload[87:0]);
+          end else begin
+            write_after_power_up(int'(unit), payload[63:0]);
           end
         end
         OP_SWEEP: begin

@@ -4,10 +4,10 @@
 // A ring access is captured when the synchronized request rises and decoded
 // in the next cycle. A read of the table then takes the allocator's read port
 // for a cycle, the access is executed in the cycle after, and the acknowledge
-// is raised with the read data and error held until the request falls. Every core reset
-// sets the abort flag, which holds this half of the handshake in reset until
-// the ring node acknowledges the abort, so a ring access that straddles a core
-// reset is never executed against the fresh state.
+// is raised with the read data and error held until the request falls. Every core
+// reset starts a four-phase abort handshake with the ring node, which holds this
+// half of the handshake in reset until the node acknowledges the abort, so a ring
+// access that straddles a core reset is never executed against the fresh state.
 module cti_register_block
   import cti_pkg::*;
 #(
@@ -54,7 +54,9 @@ module cti_register_block
 
   logic                               request_seen;
   logic                               abort_acknowledge_seen;
+  logic                               draining;
   logic                               abort;
+  logic                               holding;
   logic                               busy;
   logic                               decode_step;
   logic                               select_step;
@@ -107,26 +109,50 @@ module cti_register_block
     .data_out (abort_acknowledge_seen)
   );
 
-  // Abort flag, set by every core reset
+  // Abort handshake. While the core is in reset, the abort is raised once
+  // the node's acknowledge is seen low, and stays raised. An acknowledge that
+  // is still high from an earlier abort is first let fall (draining, with the
+  // abort low), so every abort is ended by its own acknowledge. The abort
+  // ends once the reset is over, the node has acknowledged and its request
+  // is seen low.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      abort <= 1'b1;
-    end else if (abort_acknowledge_seen) begin
+      draining <= ~abort & abort_acknowledge_seen;
+      abort <= abort | ~abort_acknowledge_seen;
+    end else if (draining) begin
+      if (!abort_acknowledge_seen) begin
+        draining <= 1'b0;
+        abort <= 1'b1;
+      end
+    end else if (abort && abort_acknowledge_seen && !request_seen) begin
       abort <= 1'b0;
     end
   end
 
   assign core_abort = abort;
+  assign holding = draining | abort;
 
   // Tells the ring node whether the reset is still on, or only the abort's
-  // acknowledge is outstanding
+  // acknowledge is outstanding. The flag is held for RESETTING_HOLD cycles
+  // after the reset, so that the shortest core reset still spans a whole
+  // ring cycle: a reset that falls while an earlier abort is still up shows
+  // at the node only through this flag.
+  localparam int RESETTING_HOLD = 8;
+
+  logic [3:0] resetting_count;
+
   always_ff @(posedge clk) begin
-    core_resetting <= ~reset_n;
+    if (!reset_n) begin
+      resetting_count <= 4'(RESETTING_HOLD);
+    end else if (resetting_count != 4'd0) begin
+      resetting_count <= resetting_count - 4'd1;
+    end
+    core_resetting <= ~reset_n | (resetting_count != 4'd0);
   end
 
-  // Handshake sequence, held in reset by the abort flag
+  // Handshake sequence, held in reset until the abort has ended
   always_ff @(posedge clk) begin
-    if (abort) begin
+    if (holding) begin
       busy <= 1'b0;
       decode_step <= 1'b0;
       select_step <= 1'b0;

@@ -6,8 +6,8 @@
 // and sends the response in its place. An abort from the core, seen through a
 // synchronizer, turns an outstanding access into an error response, withdraws
 // the request and is acknowledged once the request is down. A new access is
-// answered with an error while the core is in reset, and waits while only the
-// abort's acknowledge is still in progress.
+// answered with an error while the core is in reset, and waits while an abort,
+// its acknowledge or the core's acknowledge of an earlier request is up.
 module cti_ring_node
   import cti_pkg::*;
 (
@@ -129,14 +129,15 @@ module cti_ring_node
           end
         end
 
-        // A request is raised at least one cycle after the abort acknowledge
-        // fell, so that the core has seen it fall by then.
+        // A request is raised only with both acknowledges low, so that one
+        // left over from an aborted or reset handshake is never taken for the
+        // answer to this one.
         SERVE: begin
           if (resetting_seen) begin
             state <= SEND_COMMAND;
             ring_out_valid <= 1'b1;
             ring_out_data <= error_command;
-          end else if (!abort_seen && !abort_acknowledge) begin
+          end else if (!abort_seen && !abort_acknowledge && !acknowledge_seen) begin
             state <= REQUEST;
             request <= 1'b1;
           end

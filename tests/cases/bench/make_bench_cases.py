@@ -34,6 +34,8 @@ OP_SWEEP = 0x10
 OP_LIMIT = 0x11
 OP_RING_BACKPRESSURE = 0x12
 OP_WAIT_EGRESS = 0x13
+OP_WRITE_ACROSS_RESET = 0x14
+OP_WRITE_AFTER_POWER_UP = 0x15
 
 # Reset triggers
 TRIGGER_NOW = 0
@@ -50,10 +52,16 @@ CHECK_LATCH_HIGH = 4
 CHECK_PASS = 5
 FLAG_ERROR = 1
 FLAG_ERROR_EITHER = 2
+NO_BOUND = 0xFF
 
 RING_READ = 0
 RING_WRITE = 1
 IDENTITY = 0xC710
+
+# Ring cycles after rst_n rises within which a write can still be refused, after an isolated core reset
+# and after one that fell inside an earlier reset's abort
+REFUSAL_WINDOW_ISOLATED = 3
+REFUSAL_WINDOW_INSIDE_ABORT = 4
 
 
 def ring_word(op, address, hops=0):
@@ -181,6 +189,28 @@ class Scenario:
 
     def release(self):
         self.add(OP_RELEASE)
+
+    def forget_core(self):
+        for engine_model in self.engines:
+            engine_model.reset()
+        self.allocator.reset()
+        self.uncertain_arenas.clear()
+
+    def write_across_reset(self, arena, length, offset_ps, second_edge=1, first_length=0, first_phase_ps=0, gap=2, from_rise=False, read_wait=14, bound=None):
+        # The model cannot know whether the write holds, so the arena must be written again before the model relies on it
+        if gap + second_edge < 3:
+            raise ValueError(f"{self.name}: a second word {second_edge} edges after a pivot {gap} edges away cannot be sent")
+        bound = NO_BOUND if bound is None else bound
+        plan = first_length | (first_phase_ps << 8) | (gap << 24) | (length << 32) | (offset_ps << 40) | (second_edge << 56) | (read_wait << 64) | (bound << 72) | (int(from_rise) << 80)
+        self.add(OP_WRITE_ACROSS_RESET, arena, payload=plan)
+        self.forget_core()
+
+    def write_after_power_up(self, arena, ring_delay, rise_phase_ps, length, offset_ps, lead=0, read_wait=12):
+        if not -9000 < offset_ps < 10000:
+            raise ValueError(f"{self.name}: the core reset must fall within a ring cycle of the second word")
+        plan = ring_delay | (rise_phase_ps << 8) | (length << 24) | ((offset_ps & 0xFFFF) << 32) | (read_wait << 48) | (lead << 56)
+        self.add(OP_WRITE_AFTER_POWER_UP, arena, payload=plan)
+        self.forget_core()
 
     def ring_reset(self, length=5, held=None, held_expected=0, held_check=CHECK_EXACT):
         word0, word1 = held if held is not None else (0, 0)
@@ -853,6 +883,42 @@ def ring_reset():
     scenario.write()
 
 
+def ring_writes_across_resets(scenario):
+    # Phases come from their own generator, so that the rest of the scenario keeps its stimulus
+    rng = random.Random(71)
+    scenario.ring_wait()
+
+    # A write to arena 0's enable whose words straddle a second core reset, which falls while the first
+    # one's abort is still acknowledged. The phases cluster late in the ring cycle, where rst_n is often
+    # still low when the second word is taken.
+    for first_length in range(4, 8):
+        for gap in (2, 3):
+            for length in range(4, 8):
+                for offset in (500, 2500, 4500, 6500, 7500, 8000, 8500, 9000, 9500, 9800):
+                    scenario.write_across_reset(0, length, offset + rng.randrange(-100, 100), first_length=first_length, first_phase_ps=rng.randrange(10000), gap=gap, bound=REFUSAL_WINDOW_INSIDE_ABORT)
+
+    # The first write after power-up, with a short core reset near the edge that takes its second word
+    for ring_delay in (1, 2, 3):
+        for lead in (0, 1, 2):
+            for length in (4, 6, 7):
+                for offset in (-1000, -500, -200, 0, 200, 500):
+                    scenario.write_after_power_up(0, ring_delay, rng.randrange(10000), length, offset, lead=lead)
+
+    # Second words on both sides of the refusal windows
+    for length in range(4, 8):
+        for second_edge in (2, 3, 4):
+            for _ in range(3):
+                scenario.write_across_reset(0, length, rng.randrange(10000), second_edge=second_edge, bound=REFUSAL_WINDOW_ISOLATED)
+    for length in (4, 5):
+        for gap in (1, 2, 3):
+            for second_edge in (4, 5, 6):
+                scenario.write_across_reset(0, length, rng.choice((rng.randrange(300), rng.randrange(9700, 10000), rng.randrange(10000))), second_edge=second_edge, first_length=rng.randrange(4, 8), first_phase_ps=rng.randrange(10000), gap=gap, bound=REFUSAL_WINDOW_INSIDE_ABORT)
+    for gap in (1, 2):
+        for second_edge in (2, 3, 4, 5):
+            if gap + second_edge >= 3:
+                scenario.write_across_reset(0, 4, rng.randrange(10000), second_edge=second_edge, first_length=rng.randrange(4, 8), first_phase_ps=rng.randrange(10000), gap=gap, from_rise=True, bound=REFUSAL_WINDOW_INSIDE_ABORT)
+
+
 def ring_handshake_reset():
     scenario = Scenario("ring_handshake_reset", seed=7, limit=600_000)
     rng = scenario.rng
@@ -861,6 +927,7 @@ def ring_handshake_reset():
     # A core reset of 4 cycles, shorter than one ring cycle, then of 25, at each point of a write's handshake
     scenario.add(OP_SWEEP, 3, argument=4, value=0 | (48 << 16) | (3 << 24))
     scenario.add(OP_SWEEP, 3, argument=25, value=1 | (16 << 16) | (9 << 24))
+    ring_writes_across_resets(scenario)
 
     # The core still works
     standard_arenas(scenario, (0, 3))
