@@ -18,7 +18,7 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten pass on t
      - high
      - A core reset alone in mid-traffic empties the ingress buffers and the egress spine, while the front end and the L2 port keep their credit counts. Credits are lost for good or a four-beat buffer overflows, and a beat sent in the first cycle after ``rst_n`` rises meets logic that is still in reset.
      - ``ingress_ready`` and ``egress_ready`` fall with ``rst_n`` and rise only when the synchronized reset has ended everywhere. While they are low, beats and credit pulses are void and the neighbours hold their counts at zero. After the rise each engine returns four credits and the L2 port grants again.
-     - ``+test=core_reset``: a core reset in mid-traffic, and a beat and a credit in the first cycle after each ready rises. Fails on the latency assertion, passes with assertions off
+     - ``+test=core_reset`` (passes, run bench-2): a core reset in mid-traffic, and a beat and a credit in the first cycle after each ready rises
    * - DR2
      - high
      - Both the ring and the allocator write the arena table. A ring write of ``next`` and a grant's write-back in one cycle lose one of them. An entry written word by word over the ring is torn for about 20 core cycles, so a grant can use half a base address. A two-word read of ``next`` that straddles a grant is off by 65,536.
@@ -48,7 +48,7 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten pass on t
      - medium
      - With synchronous resets, a register behind a clock gate whose enable is low in reset keeps a stale valid bit from its power-up state, and the first instance after reset gets a wrong box.
      - The clock-gate enable is forced high while the reset is active.
-     - Four-state reset simulation (Icarus) passes on the engine RTL and netlist and the top RTL and netlists. ``+test=core_reset``: the first instance after a core reset, failing as for DR1. Sign-off's gate-level simulation of the routed engine's final netlist passes (run engine-signoff-3); of the top's: not run yet
+     - Four-state reset simulation (Icarus) passes on the engine RTL and netlist and the top RTL and netlists. ``+test=core_reset`` (passes, run bench-2): the first instance after a core reset. Sign-off's gate-level simulation passes on the final netlists of the routed engine (run engine-signoff-6) and the routed top (run top-signoff-6)
    * - DR8
      - medium
      - The egress arbiter spends a credit at the grant, several cycles before the far engine reads its bank. The credit loop is then about 14 cycles plus the L2 port's return, not 8, and with a window sized for 8 the widest clusters take about 27 cycles.
@@ -98,17 +98,17 @@ Testbench runs are named by their plusargs (``+test=<name>``). All ten pass on t
      - high
      - After a core reset the L2 port still holds lines from before the reset. If it granted its whole window again when ``egress_ready`` rose, the block could send more lines than it has room for.
      - When ``egress_ready`` rises the L2 port grants only its free places, and returns one further credit as each pre-reset line drains.
-     - ``+test=core_reset``: its L2 port model holds pre-reset lines. Fails on the latency assertion, passes with assertions off
+     - ``+test=core_reset`` (passes, run bench-2): its L2 port model holds pre-reset lines
    * - DR18
      - high
      - After a core reset the front end could resume an instance in the middle. The engine, emptied by the reset, would then take offset beats that belong to no descriptor.
      - The front end abandons every record and restarts each engine with a header or a descriptor. The engine discards data and offset beats, returning their credits, until one arrives.
-     - ``+test=core_reset``: a reset in mid-record, failing as for DR1. ``+test=faults`` (passes): stray data and offset beats, dropped with their credits returned
+     - ``+test=core_reset`` (passes, run bench-2): a reset in mid-record. ``+test=faults`` (passes): stray data and offset beats, dropped with their credits returned
    * - DR19
      - medium
      - A core reset shorter than one ring cycle can be missed by the ring domain, and an aborted write can still take effect.
-     - The core side keeps an abort flag, with reset value 1, until the ring side has seen it and withdrawn its request.
-     - ``+test=ring_handshake_reset`` (passes): including a core reset shorter than one ring cycle
+     - A core reset starts a four-phase abort handshake between the core register block and the ring node. The register block holds its half of the access handshake in reset until the node has acknowledged the abort, the core reset has ended and the node's request is seen low. A core reset that finds the acknowledge of an earlier abort still high first waits, with the abort low, until the node drops it, and a further core reset does not restart an abort in progress, so every abort is ended by its own acknowledge. The resetting flag is held for 8 cycles after the core reset, so the node sees even a reset that falls while an abort is raised. The node raises a request only while its abort acknowledge, the synchronized abort and the synchronized core acknowledge are all low.
+     - ``+test=ring_handshake_reset`` (passes, run bench-3): core resets shorter than one ring cycle at each point of a write's handshake, a second core reset inside the first one's abort handshake, and a write straight after power-up, each followed by a read-back, and the refusal windows after ``rst_n`` rises
    * - DR20
      - medium
      - The ring port could not refuse a word while its node was in reset, so a word sent then was lost without trace.

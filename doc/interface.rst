@@ -137,7 +137,7 @@ Ingress
 
 A beat transfers in every cycle in which ``ingress_valid`` and ``ingress_ready`` are both high. The front end keeps one credit counter for each engine and sends a beat for engine ``e`` only while its counter for ``e`` is above zero, decrementing it for the beat. Each pulse of ``ingress_credit[e]`` adds one credit. Beats for one engine are taken in the order they are sent, and beats for different engines may be interleaved in any way. A beat with ``ingress_engine`` at or above ``ENGINES`` is dropped.
 
-Every engine has a four-beat buffer. While ``ingress_ready`` is low the front end holds all its counters at zero, and any beat that it offers is ignored. When ``ingress_ready`` rises, the block returns four credits to every engine, as four pulses on each bit of ``ingress_credit`` that all fall within the 8 cycles after the rise. No credit pulse is driven while ``ingress_ready`` is low.
+Every engine has a four-beat buffer. While ``ingress_ready`` is low the front end holds all its counters at zero, and any beat that it offers is ignored. When ``ingress_ready`` rises, the block returns four credits to every engine, as four pulses on each bit of ``ingress_credit`` that all fall within the first 8 cycles in which ``ingress_ready`` is high. No credit pulse is driven while ``ingress_ready`` is low.
 
 .. list-table:: Beat kinds
    :header-rows: 1
@@ -214,7 +214,7 @@ An instance that faults with status 1 to 4 makes no allocation request. Every in
 Egress
 ------
 
-A beat is sent in every cycle in which ``egress_valid`` is high. While ``egress_valid`` is low and ``egress_ready`` is high, every other egress output is zero. The L2 port returns one pulse of ``egress_credit`` for each line it has room for, and the block sends at most one beat for each credit, completion-only beats included. While ``egress_ready`` is low, credit pulses are ignored and the L2 port holds its count of granted credits at zero. When ``egress_ready`` rises, the L2 port grants only the places that are free in its buffer, and returns one further credit as each line that it still holds from before the reset drains.
+A beat is sent in every cycle in which ``egress_valid`` is high. ``egress_valid`` is low while ``egress_ready`` is low. While ``egress_valid`` is low and ``egress_ready`` is high, every other egress output is zero. The L2 port returns one pulse of ``egress_credit`` for each line it has room for, and the block sends at most one beat for each credit, completion-only beats included. While ``egress_ready`` is low, credit pulses are ignored and the L2 port holds its count of granted credits at zero. When ``egress_ready`` rises, the L2 port grants only the places that are free in its buffer, and returns one further credit as each line that it still holds from before the reset drains.
 
 The block spends a credit when its egress arbiter grants a line to an engine, some cycles before the line reaches the ports. The egress credit loop, from the arbiter's grant to the cycle in which a returned credit can be granted again, is 14 cycles plus the L2 port's return latency ``R``, the cycles from a beat at the ports to the credit pulse that it frees. For one beat per cycle the L2 port must grant a window of at least ``14 + R`` credits. The testbench uses ``R = 1`` and a window of 15.
 
@@ -262,12 +262,12 @@ Arena table
 
 The top-level allocator holds 16 arenas. Each has a base line address (34 bits), a size in lines (24 bits), a next offset (24 bits) and an enable bit. All are zero after a core reset.
 
-When an engine has the box and ``N`` of a good instance, it asks the allocator for ``N`` lines of the descriptor's arena. The allocator serves one request per cycle, taking the engines in round-robin order. A request to a disabled arena is refused (status 6). A request with ``next + N > size`` is refused (status 5) and leaves ``next`` unchanged. Otherwise the grant is ``base + next`` and ``next`` grows by ``N``, so the following cycle can grant the same arena again from the new ``next``. The order in which simultaneous requests from different engines are served is free. A cycle in which a ring commit or enable write reaches the table grants nothing, whichever arena it writes. The L2 window is at most 255 credits.
+When an engine has the box and ``N`` of a good instance, it asks the allocator for ``N`` lines of the descriptor's arena. The allocator serves one request per cycle, taking the engines in round-robin order. A request to a disabled arena is refused (status 6). A request with ``next + N > size`` is refused (status 5) and leaves ``next`` unchanged. Otherwise the grant is ``base + next`` and ``next`` grows by ``N``, so the following cycle can grant the same arena again from the new ``next``. The grant ``base + next`` and the line addresses ``base + i`` wrap modulo ``2^34``. The order in which simultaneous requests from different engines are served is free. A cycle in which a ring commit or enable write reaches the table grants nothing, whichever arena it writes. The L2 window is at most 255 credits.
 
 Register ring
 -------------
 
-A ring word transfers in every ``ring_clk`` cycle in which its valid and ready are both high. Every packet is two words.
+A ring word transfers in every ``ring_clk`` cycle in which its valid and ready are both high. A sender holds valid and its word until the word transfers. Every packet is two words.
 
 .. list-table:: Ring packet
    :header-rows: 1
@@ -282,7 +282,7 @@ A ring word transfers in every ``ring_clk`` cycle in which its valid and ready a
      - Write data (zero for a read)
      - Read data (zero for a write)
 
-A request whose hop count is above zero is passed on with its hop count one lower. A request with hop count zero is served by this node and replaced by its response. Responses are passed on unchanged. While the node serves a request it holds ``ring_in_ready`` low.
+A request whose hop count is above zero is passed on with its hop count one lower. A request with hop count zero is served by this node and replaced by its response. Responses are passed on unchanged. The node holds one packet at a time. ``ring_in_ready`` is low from the cycle after it takes a packet's second word until that packet, or its response, has left, so packets leave in the order they arrive.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -326,7 +326,7 @@ A request whose hop count is above zero is passed on with its hop count one lowe
 
 Arena ``a`` is at addresses ``0x00`` to ``0x7F``. Writes to words 0 to 5 of any arena go to one shared shadow entry and change no arena. A write to word 6 of arena ``a`` copies the shadow and its own data into the base, size and next of arena ``a`` in one core cycle, so a grant never sees a partly written entry. The enable is written only through word 7, which leaves base, size and next unchanged. A read of word 0 of arena ``a`` copies the whole entry of arena ``a`` into a read latch in one core cycle, and reads of words 1 to 6 of any arena return fields of the latch. A read of word 7 returns the live enable bit. Software rewrites an arena by clearing its enable, waiting for its outstanding instances to complete, and then writing words 0 to 6 and 7.
 
-The shadow entry and the read latch are cleared by a core reset. Unused bits of a written word are ignored, and unused bits of a read word are zero. The counters are 16 bits and wrap. A completion is counted at most 2 cycles after its beat with ``egress_last`` leaves the egress ports. An unmapped address is answered with the error bit set, read data zero, and no effect.
+The shadow entry and the read latch are cleared by a core reset. Unused bits of a written word are ignored, and unused bits of a read word are zero. The counters are 16 bits and wrap. A completion is counted at most 2 cycles after its beat with ``egress_last`` leaves the egress ports. An unmapped address is answered with the error bit set, read data zero, and no effect. In a build with fewer than eight engines, the counter addresses of the missing engines are unmapped.
 
 Where requests meet
 -------------------
@@ -365,11 +365,11 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and independent. Each is held low for at least 4 cycles of its own clock.
+``rst_n`` and ``ring_rst_n`` are asynchronous and independent. Each is held low for at least 4 cycles of its own clock. ``ring_rst_n`` resets every node of the ring together.
 
-A core reset alone clears every engine (template slots empty, buffers and queues empty), the allocator and arena table, the egress arbiter and its credits, and the status counters. ``ingress_ready`` and ``egress_ready`` fall when ``rst_n`` falls and rise once the synchronized core reset has ended everywhere, at most 8 cycles after ``rst_n`` rises. Beats and credit pulses while they are low are ignored. Every record in progress and every instance not yet completed is lost, so the front end abandons them and restarts each engine with a header or a descriptor. A ring access to a core register that is made during a core reset, or whose handshake with the core straddles one, is answered with the error bit set, and its write is lost. The node holds the core's half of the handshake in reset until it has seen the reset and withdrawn its request, so a core reset shorter than a ring cycle still aborts such an access. An access that arrives after the core reset has ended but while that abort is still being acknowledged waits for it, about five ring cycles, and is then served normally.
+A core reset alone clears every engine (template slots empty, buffers and queues empty), the allocator and arena table, the egress arbiter and its credits, and the status counters. ``ingress_ready`` and ``egress_ready`` fall when ``rst_n`` falls and rise once the synchronized core reset has ended everywhere, at most 8 cycles after ``rst_n`` rises. Beats and credit pulses while they are low are ignored. Every record in progress and every instance not yet completed is lost, so the front end abandons them and restarts each engine with a header or a descriptor. A ring access to a core register that is made during a core reset, or whose handshake with the core straddles one, is answered with the error bit set, and its write is lost. An access is made when its second word is taken. The node holds the core's half of the handshake in reset until it has seen the reset and withdrawn its request, so a core reset shorter than a ring cycle still aborts such an access. An access whose second word arrives within 3 ring cycles after ``rst_n`` rises may also be answered with the error bit, and its write is then lost. For a core reset that falls while the abort of an earlier one is still being acknowledged, which takes about five ring cycles, that window is 4 ring cycles. A later access that arrives while an abort is still being acknowledged waits for it and is then served normally.
 
-A ring reset alone clears the ring node and its half of each handshake, and the core keeps working. A packet that the node held is lost and gets no response. A write that the core side had already taken before the ring reset still takes effect. ``ring_in_ready`` is low while the node is in reset and rises within 4 ring cycles after ``ring_rst_n`` rises.
+A ring reset alone clears the ring node and its half of each handshake, and the core keeps working. A packet that the node held is lost and gets no response. An access that the core side had already taken before the ring reset still takes effect, and a read of word 0 still loads the read latch. ``ring_in_ready`` is low while the node is in reset and rises within 4 ring cycles after ``ring_rst_n`` rises.
 
 Engine ports
 ------------

@@ -5,7 +5,7 @@ Parula-CTI is the cluster template instantiation unit of the ray-tracing GPU. It
 
 The block is built on ASAP7 for 1.06 GHz (943 ps) with 72 SRAM macros. The statement of work estimated 206,000 cells. The trial netlist has 33,363 cells in each placed engine and about 29,000 at the top, about 296,000 in all (section Cell counts). Everything that is visible at the ports of both levels, with the outcome wherever requests meet, is specified in the interface document (``doc/interface.rst``). This plan explains how the design meets it and where its sizes and margins come from.
 
-A measured figure in this plan names the run that gave it. The runs, their records and their commits are listed in ``runs/runs.rst``. Figures that rest on the memories' typical-only timing views, on their specified power or on the engine's abstract are marked as estimates. The design has been placed at both levels but not yet routed, and it is not signed off.
+A measured figure in this plan names the run that gave it. The runs, their records and their commits are listed in ``runs/runs.rst``. Figures that rest on the memories' typical-only timing views, on their specified power or on the engine's abstract are marked as estimates. Both levels have been routed (runs engine-route-8 and top-route-5), and the design is not signed off.
 
 How an instance is built
 ------------------------
@@ -187,7 +187,7 @@ Instance            Macro                 Wrapper     Ports                     
 ``u_bank_0`` to 3   fakeram7_64x256       bank        one read-write                33.25 x 46.8
 ==================  ====================  ==========  ============================  ==================
 
-The simulation models are our own (``rtl/models``), because the kit's fakeregfile model has other ports and the 64x256 macro has none. The macros' Liberty views are typical only. Slack that rests on them is an estimate and gets a 10% derate, so read data arrives 240 ps after the clock (218 ps in the view). Every macro input needs 50 ps of setup and 50 ps of hold at every corner. We therefore drive every macro input from a register and capture every output in a register with little logic in front. To keep the hold fixes few, the macros' clock pins are connected to the register tree after clock-tree synthesis rather than to a tree of their own, and the remaining hold buffers are counted in the cell count. The engine has not been through clock-tree synthesis yet, so the number of hold buffers is not known.
+The simulation models are our own (``rtl/models``), because the kit's fakeregfile model has other ports and the 64x256 macro has none. The macros' Liberty views are typical only. Slack that rests on them is an estimate and gets a 10% derate, so read data arrives 240 ps after the clock (218 ps in the view). Every macro input needs 50 ps of setup and 50 ps of hold at every corner. We therefore drive every macro input from a register and capture every output in a register with little logic in front. To keep the hold fixes few, the macros' clock pins are connected to the register tree after clock-tree synthesis rather than to a tree of their own, and the remaining hold buffers are counted in the cell count. In the engine, hold repair adds 1,135 of the kit's delay cells after the clock tree and 248 hold buffers at global route (run engine-route-8).
 
 Clocks, resets and modes
 ------------------------
@@ -210,20 +210,22 @@ Reset          Clears                                                      Keeps
 =============  ==========================================================  ===============================
 core alone     engines (empty slots, buffers and queues, work in           ring node, which answers core
                progress lost), allocator and arena table, egress arbiter   registers with the error bit
-               and its credits, status counters                            until the reset is over
+               and its credits, status counters                            around the reset
 ring alone     ring node and the ring side of each handshake               engines, allocator, arbiter
 =============  ==========================================================  ===============================
 
 The core reset is built as follows. ``rst_n`` goes through its synchronizer in the ``clk`` domain, which asserts at once and releases on the third clock edge. The synchronized reset then ripples from the east end of the spine westwards through one register per column. Each column's engines and spine stages take their ``reset_n`` from that column's register, and the units in the middle of the spine from the register of column 2. Column ``c`` leaves reset one cycle after column ``c + 1``, and its credits have one register fewer to the port, so the four credits that every engine returns after reset reach ``ingress_credit`` in the same cycles for all engines. The chain also keeps synthesis from merging the column registers into one flop that would serve the whole die. ``ingress_ready`` and ``egress_ready`` combine the synchronizer output with the last column's register, so they fall with ``rst_n`` and rise 7 cycles after ``rst_n`` rises, within the 8 of the interface. The egress arbiter starts with no credits and counts only pulses that arrive while ``egress_ready`` is high.
 
-The ring node keeps running through a core reset. The core side of the handshake holds an abort flag whose reset value is 1, and keeps its half of the handshake in reset while the flag is set. The ring side sees the flag through a synchronizer, answers any request in progress or arriving with the error bit, drops its request and raises an abort acknowledge. The core side clears the flag when it sees that acknowledge, and the ring side drops the acknowledge when it sees the flag clear. A core reset shorter than one ring cycle therefore still aborts the access, and the aborted write never reaches the cleared table.
+The ring node keeps running through a core reset, and the two sides run a four-phase abort handshake. The core register block's side has three states: idle, drain and raised. A core reset moves it from idle to raised, where the abort is high. If the node's abort acknowledge is still seen high from an earlier abort, it goes to drain instead, with the abort low, and moves on to raised once that acknowledge is seen low. Raised ends, back to idle, when the node's abort acknowledge is seen high, the core reset is over and the node's request is seen low. A further core reset does not restart drain or raised. Every abort is therefore ended by its own acknowledge, and an acknowledge left from an earlier abort is never taken for the answer to a new one. In drain and raised the block holds its half of the access handshake (capture, decode, execute and acknowledge) in reset.
+
+The node sees the abort through a synchronizer. It answers a request in progress with the error bit, drops its request and raises its abort acknowledge once the request is down, and it drops the acknowledge when it sees the abort low. While the node sees the core in reset, it answers a new access with the error bit. The register block holds its resetting flag for 8 cycles after the core reset, so that the shortest core reset spans a whole ring cycle at the node's synchronizer. A core reset that falls while an earlier abort is still raised shows at the node only through that flag. It raises a request only when its abort acknowledge, the synchronized abort and the synchronized core acknowledge are all low, so a core acknowledge of a request that a ring reset dropped is not taken as the answer to a new request either. A core reset shorter than one ring cycle still aborts the access, and the aborted write never reaches the cleared table. An access that the node takes during a drain can be raised before the node sees the new abort, and it is then answered with the error bit. The bounds at the ring port are given in the interface document (section Resets).
 
 A ring reset alone goes through the ring domain's synchronizer and clears the ring node and the ring side of the handshake. ``ring_in_ready`` stays low until the node's reset has ended. The core side sees the request fall and drops its acknowledge, and the engines and the allocator carry on.
 
 Scan
 ~~~~
 
-Each engine has four chains. The engine has no synchronizer, and its flow replaces all its flops by mux-scan flops (SDFHx1) right after synthesis, before the outline is sized, so the outline already counts their area. After global placement the chains are stitched by location, up and down columns 10 um wide. The engine has 7,203 scan flops, in chains of 1,801, 1,801, 1,801 and 1,800 (run engine-place-4), and our scan shift simulation passes through all four. At the top, ``scan_in`` and ``scan_out`` are 9 bits wide. Chain ``e`` runs through the chains of engine ``e`` and then the top's flops of its column and row, and the ninth chain holds the ring domain. The synchronizers stay plain flops, off the chains. The top flow inserts the scan flops at the floorplan and stitches the chains after global placement (commit b70a838), but no run has checked the top's chains yet, and the trial placement (run top-place-1) had none.
+Each engine has four chains. The engine has no synchronizer, and its flow replaces all its flops by mux-scan flops (SDFHx1) right after synthesis, before the outline is sized, so the outline already counts their area. After global placement the chains are stitched by location, up and down columns 10 um wide. The engine has 7,203 scan flops, in chains of 1,801, 1,801, 1,801 and 1,800 (run engine-place-4), and our scan shift simulation passes through all four. At the top, ``scan_in`` and ``scan_out`` are 9 bits wide. Chain ``e`` runs through the chains of engine ``e`` and then the top's flops of its column and row, and the ninth chain holds the ring domain. The synchronizers stay plain flops, off the chains. The top flow inserts the scan flops at the floorplan and stitches the chains after global placement (commit b70a838). Our scan shift simulation passes through the nine chains of the routed top, 65,884 flops with those of the engines (run checks-6).
 
 ``scan_enable`` is held low in functional operation and changes only between shift and capture. The test program must keep it steady for at least two core cycles on either side of a change, and the functional constraints of both levels give its paths two cycles for setup, with hold checked at the launch edge. We took this step after the first placed engine run (engine-place-1), where the buffer tree from the ``scan_enable`` port to 7,203 scan flops and the clock gates could not meet the 40% port budget and read -37.1 ps. Sign-off's early check lists this multicycle path as one that the project must prove or assert. It rests on the test program's timing, so the integration notes must state the two-cycle rule.
 
@@ -254,7 +256,7 @@ The die is twice as wide as tall. The engines are placed in two rows of four, nu
    * - north row (engines 0 to 3)
      - y 234.360 to 389.880, R0
 
-That top was floorplanned from the abstract of the engine before its outline kept 0.54 um inside the die on the north, east and west edges (186.192 x 155.520 um). The current engine is 187.272 x 156.060 um. The same script then gives a die of 795.096 x 397.548 um, channels of 11.880 um and a spine of 75.06 um. These follow from the script's arithmetic and have not been run yet.
+That top was floorplanned from the abstract of the engine before its outline kept 0.54 um inside the die on the north, east and west edges (186.192 x 155.520 um). The current engine is 187.272 x 156.060 um. The same script then gives a die of 795.096 x 397.548 um, channels of 11.880 um and a spine of 75.06 um. Run top-place-3 floorplanned and placed the top with these figures.
 
 In the spine, the distributor, the ring input registers and the west end of the credit return sit at the west end. The allocator, the ring node and the core register block sit in the middle, and the egress arbiter, the egress output registers and the ring output at the east end. Ingress, ring input and scan inputs are on the west edge within the spine's height, egress, ring output and scan outputs on the east edge, each interface in a band of its own on M4 and M6. ``clk`` and ``rst_n`` enter on M7 at the middle of the north edge (x 395.152 and 397.200 um), on the middle track of a group of four. ``ring_clk`` enters on M6 at the top of the west ring band.
 
@@ -333,12 +335,12 @@ All engine pins are on the port edge, on M5. Ingress pins are in the west half, 
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the middle of the north edge and runs down the channel between columns 1 and 2 to the middle of the spine. There it branches east and west to each engine column, and then north and south to each engine's ``clk`` pin at the middle of its port edge. Inside an engine the clock spreads from that pin. Clock nets above the last buffer level use M5 and M6 in the engines and M6 and M7 at the top. All eight engines have the same insertion delay because they are one hardened block, so the top's tree balances the spine registers against the latency that the engine's timing views give. Skew is held to 100 ps over every register of both levels, and it is measured flat because sign-off times each level on its own. Neither tree has been built yet.
+The clock enters at the middle of the north edge and runs down the channel between columns 1 and 2 to the middle of the spine. There it branches east and west to each engine column, and then north and south to each engine's ``clk`` pin at the middle of its port edge. Inside an engine the clock spreads from that pin. Clock nets above the last buffer level use M5 and M6 in the engines and M6 and M7 at the top. All eight engines have the same insertion delay because they are one hardened block, so the top's tree balances the spine registers against the latency that the engine's timing views give. Skew is held to 100 ps over every register of both levels, and it is measured flat because sign-off times each level on its own. Both trees are built (runs engine-route-8 and top-route-5). The engine's tree spreads 67.9 ps over its registers at the engine's sign-off (run engine-signoff-6). Flat over both levels, the skew is 111.9 ps at SS, which misses the specification's 100 ps, and 76.2 ps at FF (run checks-6).
 
 Routing rules
 ~~~~~~~~~~~~~
 
-Engines route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. One M7 track in four, over the whole outline, carries no shape of the block, power vias included. At the top that is 3,087 of the 12,346 M7 tracks, every fourth one from x 0.016 um at the 0.256 um pitch, and each is held free by an obstruction one wire wide over the full height of the die. Every cell with six or more signal pins, and every clock gate, gets one site (54 nm) of placement padding on each side. The flow applies these rules to a run-time copy of the kit's settings, and they only tighten it. The rules report passes on the placed top, with no shape on or too close to a reserved track and 2,532 padded cells that all have a free site on each side (run top-place-1). No net is routed yet, so the clock-trunk layers are not judged.
+Engines route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. One M7 track in four, over the whole outline, carries no shape of the block, power vias included. At the top that is 3,087 of the 12,346 M7 tracks, every fourth one from x 0.016 um at the 0.256 um pitch, and each is held free by an obstruction one wire wide over the full height of the die. Every cell with six or more signal pins, and every clock gate, gets one site (54 nm) of placement padding on each side. The flow applies these rules to a run-time copy of the kit's settings, and they only tighten it. The rules report passes on the placed top, with no shape on or too close to a reserved track and 2,532 padded cells that all have a free site on each side (run top-place-1). On the routed levels the report finds clock-trunk wires off their layers beyond pin access, 400 in the engine on engine-route-8's database (run engine-signoff-6) and 379 at the top (run top-route-5). The routed top has no shape on a reserved track and padding on all 2,602 padded cells (run top-route-5).
 
 Power grid and IR drop
 ----------------------
@@ -367,7 +369,7 @@ The engine's static drop has been estimated after placement, before the clock tr
      - 2.90 mV (0.41%)
      - 1.90 mV (0.27%)
 
-Both nets are over the 0.3% share at the clock gates, and VDD is over it elsewhere too. The estimate comes before the clock tree exists, so the sign-off analysis of the routed engine decides whether the grid needs more. The top's drop has not been analysed yet.
+Both nets are over the 0.3% share at the clock gates, and VDD is over it elsewhere too. The estimate comes before the clock tree exists, so the sign-off analysis of the routed engine decides whether the grid needs more. Sign-off of the routed engine reads 0.208% (1.45 mV), within the share (run engine-signoff-6). At the top it reads 0.691% (4.84 mV) on VSS and 0.583% on VDD, within the top's 1.7% (run top-signoff-6).
 
 Sizes and margins
 -----------------
@@ -537,7 +539,7 @@ Each engine has a four-beat buffer and one credit per entry. An engine drains an
 Ingress and egress latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A beat for column ``c`` passes stage 0 at the west edge, the column stages 0 to ``c`` and the engine's input register, so it enters the buffer ``c + 3`` cycles after the ports, at most 6. An egress line of column ``c`` is read from its bank 2 cycles after the engine's grant and leaves the engine 1 cycle later. It then passes the merge stages ``c`` to 3 and the east output register, which is ``6 - c`` cycles from the bank read, at most 6 against the 8 of the interface. Both pipelines are fixed, and ``cti_top`` asserts the latency of every engine. Every run of the testbench checks these assertions. The one failure so far is in ``+test=core_reset``, where an assertion looked back through pipelines that the column resets had emptied (section Verification).
+A beat for column ``c`` passes stage 0 at the west edge, the column stages 0 to ``c`` and the engine's input register, so it enters the buffer ``c + 3`` cycles after the ports, at most 6. An egress line of column ``c`` is read from its bank 2 cycles after the engine's grant and leaves the engine 1 cycle later. It then passes the merge stages ``c`` to 3 and the east output register, which is ``6 - c`` cycles from the bank read, at most 6 against the 8 of the interface. Both pipelines are fixed, and ``cti_top`` asserts the latency of every engine. Every run of the testbench checks these assertions.
 
 Egress credit window
 ~~~~~~~~~~~~~~~~~~~~
@@ -613,8 +615,8 @@ The reference model (``model/cti_model.py``) is written from this plan and the i
      - passes on the engine's tree netlist (4 chains, 7,203 flops) and the placed top through the engines (9 chains, 65,884 flops)
      - scan-shift-1
    * - flat timing and skew over both levels
-     - not measured, since it needs routed views of both levels
-     -
+     - setup +15.9 ps at SS, hold +9.0 ps at SS and +3.6 ps at FF, skew 111.9 ps at SS (over the specification's 100 ps) and 76.2 ps at FF
+     - checks-6
 
 The latency assertions in ``cti_top`` skip the cycles whose look-back crosses a core reset, since the reset empties the spine's pipelines.
 
