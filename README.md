@@ -49,6 +49,6 @@ The project needs the tools on the path (Verilator, Icarus Verilog, Yosys, OpenR
 |---|---|
 | `make` | rebuilds every result from the committed files |
 | `make signoff` | rebuilds both levels from a clean checkout to GDS, then runs `signoff` on each level and the project's own checks (takes hours) |
-| `.ci/run` | the CI run: the reference model's tests, `signoff run --only lock,design,bench` on each level with mutants on the top's bench, the engine through placement with `signoff run --early` and the floorplan check, and the top's synthesis with `signoff run --early` |
+| `.ci/run` | the CI run: the reference model's tests, `signoff run --only lock,design,bench,coverage` on each level with mutants on the top's bench, the engine through placement with `signoff run --early` and the floorplan check, and the top's synthesis with `signoff run --early` |
 
 The engine's flow through placement, its reports and its abstract takes about ten minutes at its ten threads (engine-route-4), and the top's from its floorplan to GDS one hour 40 minutes at fourteen threads (top-route-3), which it ran on until top-route-4 and now runs on ten, beside the engine's sign-off; each level pins its own thread count in its make file, since placement and routing depend on it. The floorplan check holds the placed design and the flow's settings to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, scan chains, routing layers). A target that is not met yet stands in `signoff/pending` with its figure.
