@@ -647,3 +647,13 @@ These are the runs of the flow and the testbench that decided something, with th
      -
      - flat skew 111.9 ps at SS (fail), 76.2 ps at FF; SLVT 20.5% and 15.4%
      - e70d740
+   * - `bench-3 <bench-3.rst>`_
+     - top
+     - RTL testbench, coverage, mutants; the ring abort handshake mended
+     -
+     -
+     -
+     -
+     -
+     - 17.8 cycles per cluster, 10 of 10 runs pass, coverage 98.99% and 98.32%, mutants 26 of 30 and 16 of 20
+     - 6ff32b6, cases 2a4a84f

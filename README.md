@@ -31,7 +31,7 @@ The design is not signed off. The engine of engine-route-8 (engine-signoff-6, fl
 | Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,884 flops through the engines, pass (routed netlists of engine-route-8 and top-route-5) | scan-shift-1, checks-6 |
 | Size | about 24,000 cells per engine and 14,000 at the top (estimate) | sign-off placement | engine 33,363 placed, top 29,047 placed without engines | engine-place-4, top-place-1 |
 
-The testbench's ten runs pass and reach 100% of RTL lines and branches (run bench-1). Sign-off's mutants check catches 27 of 30 mutants and 16 of 20 in control logic (run bench-2). The seven survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-6) and the top (top-signoff-6), and each item that fails or has not run stands in `signoff/pending`.
+The testbench's ten runs pass. They reach 100% of the engine's RTL lines and branches, and 98.99% of the top's lines and 98.32% of its branches (run bench-3). Sign-off's mutants check catches 26 of 30 mutants and 16 of 20 in control logic (run bench-3). The eight survivors are listed with the reason why no allowed input shows them in [runs/bench-2.rst](runs/bench-2.rst) and [runs/bench-3.rst](runs/bench-3.rst). Sign-off timing with extracted parasitics, IR drop, power, DRC and LVS have been run on the engine (engine-signoff-6) and the top (top-signoff-6), and each item that fails or has not run stands in `signoff/pending`.
 
 The top's scan stitching connects the engines' scan inputs, which the RTL ties low, to the top's chains. Sign-off's functional comparison (`equiv`, `rtl`) holds those 32 pins low, as it holds `scan_enable` low, since the engines' own scan multiplexers ignore them while `scan_enable` is low (`[[inserted]]` in `signoff/cti_top.toml`); the project's scan shift check flushes every chain through the engines in test mode (scan-shift-2).
 
