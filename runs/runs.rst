@@ -657,3 +657,23 @@ These are the runs of the flow and the testbench that decided something, with th
      -
      - 17.8 cycles per cluster, 10 of 10 runs pass, coverage 98.99% and 98.32%, mutants 26 of 30 and 16 of 20
      - 6ff32b6, cases 2a4a84f
+   * - `engine-route-9 <engine-route-9.rst>`_
+     - engine
+     - synthesis to GDS on a new machine; the second ECO round repairs, and its route goes on in a new session after DRT-1231
+     - +14.3
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 markers
+     - 15,688 um2; 2 pins over the slew limit at SS on one u_adder net
+     - 29a3852
+   * - `engine-signoff-7 <engine-signoff-7.rst>`_
+     - engine
+     - full sign-off of engine-route-9 (OPEN: electrical, record)
+     - +15.4
+     - 0
+     - +4.6 (FF)
+     - 0
+     - DRC pass, LVS pass
+     - IR 0.208%, 80.6 mW; slew 366.1 ps on one net at SS
+     - 29a3852
