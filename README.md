@@ -4,14 +4,14 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top routed: eight engines in two mirrored rows around the spine, which carries the top's logic and its clock trunk (run top-route-5)](runs/top-route-5.png)
 
-The design is not signed off. The engine of engine-route-8 (engine-signoff-6, flow of commit 036a542) passes 25 checks at its own sign-off, among them setup (+16.7 ps), hold (+3.6 ps at FF), clocks, IR (0.208%), DRC and LVS; one net of `u_adder` is over the slew limit at SS (366.1 ps against 320 ps), which its second ECO round, swapping flavours only, left. A second round that buffers such nets and routes only them works at the top, but on the engine it stopped with DRT-1231 on a scan-enable pin that it had not changed, and routed clean in 4 passes in a scratch session that released that pin's net before the route (engine-eco-trial-1), as did the engine's route of only the changed nets in its first round, which stood at 575 markers; the engine's first round now routes every net again and reached no marker in 8 passes. The top built by `make` on those engine views (top-route-5), with the distributor's payload registers clocked 10 ps rather than 25 ps ahead and a second ECO round that repairs what its swaps leave, passes every check of its own sign-off (top-signoff-6) but levels and record: setup +16.4 ps, hold +5.2 ps at FF, no slew pin over, port skew 26.5 ps, IR 0.691%, DRC and LVS. It fails levels, since the engine's run fails. Flat timing over that pair (checks-6) meets setup (+15.9 ps) and hold (+3.6 ps at FF), and its clock skew at SS is 111.9 ps against the 100 ps limit, between the top's earliest allocator registers and the engines' latest ingress registers. The rules reports of both routed levels find clock-trunk wires off their layers (400 in the engine, 379 at the top), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. `make` at this commit rebuilds nothing of either level. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5 (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine of engine-route-9 (engine-signoff-7, flow of commit 29a3852), built again from synthesis on a new machine, passes 26 checks at its own sign-off, among them setup (+15.4 ps), hold (+4.6 ps at FF), clocks, IR (0.208%), DRC and LVS. One two-pin net of `u_adder` is over the slew limit at SS (366.1 ps against 320 ps). The engine's second ECO round now repairs what its swaps leave and routes the changed nets, in a new session once DRT-1231 stops the first route, which ended clean in four passes; but `repair_design` judged that net on its own wire estimate and left it. A scratch round that buffers such nets before repair is engine-eco-trial-2. The top's RTL changed after the freeze, to mend the ring abort handshake (commit 6ff32b6, run bench-3), so the top is being built again from synthesis on engine-route-9's views, with the engines matched one delay step later in its clock-tree balance. Its last complete build and sign-off (top-route-5, top-signoff-6: setup +16.4 ps, hold +5.2 ps at FF, no slew pin over, port skew 26.5 ps, IR 0.691%, DRC and LVS pass, levels open) are of the RTL before that change, and so are the flat checks of checks-6 (setup +15.9 ps, hold +3.6 ps at FF, clock skew 111.9 ps at SS against the 100 ps limit). The rules reports of both routed levels find clock-trunk wires off their layers (400 in the engine, 379 at the top), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5, with one later change to the top (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +16.7 ps at sign-off on engine-route-8 (+11.2 ps on engine-route-6, -11.1 ps on engine-route-4); top +16.4 ps at sign-off on top-route-5, built on engine-route-8's views (+30.8 ps on top-route-4, +6.0 ps on top-route-3); flat over engine-route-8 and top-route-5 +15.9 ps (checks-6), over engine-route-6 and top-route-4 +11.2 ps, where the top's flow now holds its column resets into the engines to a cycle less 40 ps (-17.3 ps on those paths with top-route-3, checks-4) | engine-signoff-6, engine-signoff-5, engine-signoff-4, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5, checks-6 |
-| Hold | SS and FF | sign-off timing | engine +3.6 ps at FF at sign-off on engine-route-8 (-0.2 ps on engine-route-6, one input port); hold cells after the engine's tree 1,135 of the kit's delay cells on engine-route-8, against 1,994 buffers with the same tree on engine-route-6 (its repair's message read 151) and 1,024 on engine-route-5; top +5.2 ps at FF at sign-off on top-route-5 (+5.2 ps on top-route-4, -0.7 ps on top-route-3; 1,516 hold cells after the tree, 37 at global route); flat over both levels +9.0 ps at SS and +3.6 ps at FF (checks-6; +3.3 ps at FF in checks-5) | engine-signoff-6, engine-signoff-5, engine-route-5, engine-route-6, engine-route-8, engine-hold-trial-1, top-route-3, top-route-4, top-route-5, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5, checks-6 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +15.4 ps at sign-off on engine-route-9 (+16.7 ps on engine-route-8, +11.2 ps on engine-route-6, -11.1 ps on engine-route-4); top +16.4 ps at sign-off on top-route-5, built on engine-route-8's views (+30.8 ps on top-route-4, +6.0 ps on top-route-3); flat over engine-route-8 and top-route-5 +15.9 ps (checks-6), over engine-route-6 and top-route-4 +11.2 ps, where the top's flow now holds its column resets into the engines to a cycle less 40 ps (-17.3 ps on those paths with top-route-3, checks-4) | engine-signoff-7, engine-signoff-6, engine-signoff-5, engine-signoff-4, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5, checks-6 |
+| Hold | SS and FF | sign-off timing | engine +4.6 ps at FF at sign-off on engine-route-9 (+3.6 ps on engine-route-8, -0.2 ps on engine-route-6, one input port); hold cells after the engine's tree 1,135 of the kit's delay cells on engine-route-8, against 1,994 buffers with the same tree on engine-route-6 (its repair's message read 151) and 1,024 on engine-route-5; top +5.2 ps at FF at sign-off on top-route-5 (+5.2 ps on top-route-4, -0.7 ps on top-route-3; 1,516 hold cells after the tree, 37 at global route); flat over both levels +9.0 ps at SS and +3.6 ps at FF (checks-6; +3.3 ps at FF in checks-5) | engine-signoff-7, engine-signoff-6, engine-signoff-5, engine-route-5, engine-route-6, engine-route-8, engine-hold-trial-1, top-route-3, top-route-4, top-route-5, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5, checks-6 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | shift mode setup +5.45 ns in the engine (engine-signoff-6) and +5.01 ns at the top at SS (top-signoff-4); hold as in the functional mode | engine-signoff-6, top-signoff-4 |
 | Ingress input delay | 380 ps | sign-off timing | timed at the top's ports in both modes at every corner; setup met, hold met on every ingress port (top-signoff-4; top-signoff-5 meets hold everywhere) | top-signoff-4 |
@@ -40,6 +40,8 @@ The derivation of the sizes and margins is in [doc/plan.rst](doc/plan.rst), the 
 ## RTL freeze
 
 The RTL is frozen at commit 68481a5. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, named in its commit message.
+
+One change came after the freeze: commit 6ff32b6 mends the ring abort handshake in the top's `cti_register_block` and `cti_ring_node`, after `+test=ring_handshake_reset` was made to fail on a core reset inside an earlier reset's abort (run bench-3). The engine's RTL is unchanged. The top takes the change in a new build from synthesis rather than as an ECO, so no ECO patch or script belongs to it.
 
 ## Building and testing
 
