@@ -677,3 +677,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - DRC pass, LVS pass
      - IR 0.208%, 80.6 mW; slew 366.1 ps on one net at SS
      - 29a3852
+   * - `engine-eco-trial-2 <engine-eco-trial-2.rst>`_
+     - engine
+     - scratch second ECO round on engine-route-9's first-round database that buffers the nets left over the slew limit before repair
+     - +14.3
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 markers after a new-session route
+     - 15,689 um2; no pin over the slew limit
+     - 294730b, with the procedure that the flow took next

@@ -57,4 +57,56 @@ proc eco_global_route {} {
   global_route -resistance_aware -congestion_iterations $::congestion_iterations -allow_congestion
 }
 
+# The second round buffers each net that its swaps leave over the slew
+# limit, before repair: repair_design judges a net on its own estimate of
+# the wire, and after engine-route-9's second round it left the 28 um
+# two-pin net of u_adder/_6596_ at 366.1 ps, whose routed wire carries
+# 29 fF at SS. The buffer stands halfway between the driver and the middle
+# of its loads.
+proc eco_restructure {} {
+  if {$::eco_round != 2} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach driver [eco_slew_drivers] {
+    foreach output [get_pins -of_objects $driver -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $output]
+      if {![llength $net]} continue
+      set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+      if {![llength $loads]} continue
+      set origin [$block findInst [get_full_name $driver]]
+      set box [$origin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set load_x 0.0
+      set load_y 0.0
+      foreach load $loads {
+        set load_box [[$block findInst [get_full_name [get_cells -of_objects $load]]] getBBox]
+        set load_x [expr {$load_x + ([$load_box xMin] + [$load_box xMax]) / 2.0}]
+        set load_y [expr {$load_y + ([$load_box yMin] + [$load_box yMax]) / 2.0}]
+      }
+      set middle_x [expr {($x + $load_x / [llength $loads]) / 2.0 / $dbu}]
+      set middle_y [expr {($y + $load_y / [llength $loads]) / 2.0 / $dbu}]
+      # Made in the database: insert_buffer stopped with a segmentation
+      # fault while naming the new cell
+      set old_net [$block findNet [get_full_name $net]]
+      incr count
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_slew_buffer_$count]
+      set new_net [odb::dbNet_create $block eco_slew_net_$count]
+      foreach load $loads {
+        set iterm [$block findITerm [get_full_name $load]]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $old_net
+      [$buffer findITerm Y] connect $new_net
+      $buffer setLocation [expr {round($middle_x * $dbu)}] [expr {round($middle_y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "ECO: $count nets over the slew limit buffered halfway before repair"
+}
+
 source flow/common/eco.tcl
