@@ -687,3 +687,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 markers after a new-session route
      - 15,689 um2; no pin over the slew limit
      - 294730b, with the procedure that the flow took next
+   * - `top-route-6 <top-route-6.rst>`_
+     - top
+     - synthesis to GDS on engine-route-9's views with the mended ring abort handshake; engines matched 18 ps later in the clock-tree balance
+     - +23.3
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 markers; 374 trunk wires off M6-M7
+     - 240,949 um2 (77%)
+     - 4cbde39, RTL 6ff32b6
