@@ -2,9 +2,9 @@
 
 Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It keeps 128-vertex mesh cluster templates on chip, adds per-vertex FP16 offsets to build each instance, requantizes the result to a power-of-two grid inside its new bounding box and writes it to memory as a compressed cluster of 64-byte lines. Eight hardened engines and a top-level spine carry this out on ASAP7 at 1.06 GHz, with 72 SRAM macros. The statement of work estimated 206,000 cells, and the trial netlist has about 296,000.
 
-![cti_top routed: eight engines in two mirrored rows around the spine, which carries the top's logic and its clock trunk (run top-route-5)](runs/top-route-5.png)
+![cti_top routed: eight engines in two mirrored rows around the spine, which carries the top's logic and its clock trunk (run top-route-6)](runs/top-route-6.png)
 
-The design is not signed off. The engine of engine-route-9 (engine-signoff-7, flow of commit 29a3852), built again from synthesis on a new machine, passes 26 checks at its own sign-off, among them setup (+15.4 ps), hold (+4.6 ps at FF), clocks, IR (0.208%), DRC and LVS. One two-pin net of `u_adder` is over the slew limit at SS (366.1 ps against 320 ps). The engine's second ECO round now repairs what its swaps leave and routes the changed nets, in a new session once DRT-1231 stops the first route, which ended clean in four passes; but `repair_design` judged that net on its own wire estimate and left it. A scratch round that buffers such nets before repair is engine-eco-trial-2. The top's RTL changed after the freeze, to mend the ring abort handshake (commit 6ff32b6, run bench-3), so the top is being built again from synthesis on engine-route-9's views, with the engines matched one delay step later in its clock-tree balance. Its last complete build and sign-off (top-route-5, top-signoff-6: setup +16.4 ps, hold +5.2 ps at FF, no slew pin over, port skew 26.5 ps, IR 0.691%, DRC and LVS pass, levels open) are of the RTL before that change, and so are the flat checks of checks-6 (setup +15.9 ps, hold +3.6 ps at FF, clock skew 111.9 ps at SS against the 100 ps limit). The rules reports of both routed levels find clock-trunk wires off their layers (400 in the engine, 379 at the top), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5, with one later change to the top (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine of engine-route-9 (engine-signoff-7, flow of commit 29a3852), built again from synthesis on a new machine, passes 26 checks at its own sign-off, among them setup (+15.4 ps), hold (+4.6 ps at FF), clocks, IR (0.208%), DRC and LVS. One two-pin net of `u_adder` is over the slew limit at SS (366.1 ps against 320 ps). The engine's second ECO round now repairs what its swaps leave and routes the changed nets, in a new session once DRT-1231 stops the first route, which ended clean in four passes; but `repair_design` judged that net on its own wire estimate and left it. A scratch round that buffers such nets before repair is engine-eco-trial-2. The top's RTL changed after the freeze, to mend the ring abort handshake (commit 6ff32b6, run bench-3), so the top was built again from synthesis on engine-route-9's views (top-route-6), with the engines matched one delay step later in its clock-tree balance. Its final report reads +23.3 ps setup at SS, +5.5 ps hold at FF and no pin over the slew limit, and its SLVT share, utilization and channel checks pass. Its sign-off and the flat timing over both levels had not finished when this commit was made. The last complete sign-off of the top (top-signoff-6 on top-route-5: setup +16.4 ps, hold +5.2 ps at FF, port skew 26.5 ps, IR 0.691%, DRC and LVS pass, levels open) and the last flat checks (checks-6: setup +15.9 ps, hold +3.6 ps at FF, clock skew 111.9 ps at SS against the 100 ps limit) are of the RTL before the change. The rules reports of both routed levels find clock-trunk wires off their layers (400 in the engine on engine-route-8, 374 at the top on top-route-6), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5, with one later change to the top (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
