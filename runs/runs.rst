@@ -697,3 +697,13 @@ These are the runs of the flow and the testbench that decided something, with th
      - 0 markers; 374 trunk wires off M6-M7
      - 240,949 um2 (77%)
      - 4cbde39, RTL 6ff32b6
+   * - `checks-7 <checks-7.rst>`_
+     - both
+     - the project's own checks on engine-route-9 and top-route-6
+     - +22.2 flat
+     - 0 flat
+     - +4.5 (FF) flat
+     -
+     -
+     - flat skew 114.7 ps at SS (fail), 87.8 ps at FF; SLVT 20.5% and 15.2%; scan shift and reset checks pass
+     - dd277b8
