@@ -5,7 +5,7 @@ Parula-CTI is the cluster template instantiation unit of the ray-tracing GPU. It
 
 The block is built on ASAP7 for 1.06 GHz (943 ps) with 72 SRAM macros. The statement of work estimated 206,000 cells. The trial netlist has 33,363 cells in each placed engine and about 29,000 at the top, about 296,000 in all (section Cell counts). Everything that is visible at the ports of both levels, with the outcome wherever requests meet, is specified in the interface document (``doc/interface.rst``). This plan explains how the design meets it and where its sizes and margins come from.
 
-A measured figure in this plan names the run that gave it. The runs, their records and their commits are listed in ``runs/runs.rst``. Figures that rest on the memories' typical-only timing views, on their specified power or on the engine's abstract are marked as estimates. Both levels have been routed (runs engine-route-8 and top-route-5), and the design is not signed off.
+A measured figure in this plan names the run that gave it. The runs, their records and their commits are listed in ``runs/runs.rst``. Figures that rest on the memories' typical-only timing views, on their specified power or on the engine's abstract are marked as estimates. Both levels have been routed (runs engine-route-9 and top-route-6), and the design is not signed off.
 
 How an instance is built
 ------------------------
@@ -187,7 +187,7 @@ Instance            Macro                 Wrapper     Ports                     
 ``u_bank_0`` to 3   fakeram7_64x256       bank        one read-write                33.25 x 46.8
 ==================  ====================  ==========  ============================  ==================
 
-The simulation models are our own (``rtl/models``), because the kit's fakeregfile model has other ports and the 64x256 macro has none. The macros' Liberty views are typical only. Slack that rests on them is an estimate and gets a 10% derate, so read data arrives 240 ps after the clock (218 ps in the view). Every macro input needs 50 ps of setup and 50 ps of hold at every corner. We therefore drive every macro input from a register and capture every output in a register with little logic in front. To keep the hold fixes few, the macros' clock pins are connected to the register tree after clock-tree synthesis rather than to a tree of their own, and the remaining hold buffers are counted in the cell count. In the engine, hold repair adds 1,135 of the kit's delay cells after the clock tree and 248 hold buffers at global route (run engine-route-8).
+The simulation models are our own (``rtl/models``), because the kit's fakeregfile model has other ports and the 64x256 macro has none. The macros' Liberty views are typical only. Slack that rests on them is an estimate and gets a 10% derate, so read data arrives 240 ps after the clock (218 ps in the view). Every macro input needs 50 ps of setup and 50 ps of hold at every corner. We therefore drive every macro input from a register and capture every output in a register with little logic in front. To keep the hold fixes few, the macros' clock pins are connected to the register tree after clock-tree synthesis rather than to a tree of their own, and the remaining hold buffers are counted in the cell count. In the engine, hold repair adds 1,135 of the kit's delay cells after the clock tree and 248 hold buffers at global route (run engine-route-9).
 
 Clocks, resets and modes
 ------------------------
@@ -225,7 +225,7 @@ A ring reset alone goes through the ring domain's synchronizer and clears the ri
 Scan
 ~~~~
 
-Each engine has four chains. The engine has no synchronizer, and its flow replaces all its flops by mux-scan flops (SDFHx1) right after synthesis, before the outline is sized, so the outline already counts their area. After global placement the chains are stitched by location, up and down columns 10 um wide. The engine has 7,203 scan flops, in chains of 1,801, 1,801, 1,801 and 1,800 (run engine-place-4), and our scan shift simulation passes through all four. At the top, ``scan_in`` and ``scan_out`` are 9 bits wide. Chain ``e`` runs through the chains of engine ``e`` and then the top's flops of its column and row, and the ninth chain holds the ring domain. The synchronizers stay plain flops, off the chains. The top flow inserts the scan flops at the floorplan and stitches the chains after global placement (commit b70a838). Our scan shift simulation passes through the nine chains of the routed top, 65,884 flops with those of the engines (run checks-6).
+Each engine has four chains. The engine has no synchronizer, and its flow replaces all its flops by mux-scan flops (SDFHx1) right after synthesis, before the outline is sized, so the outline already counts their area. After global placement the chains are stitched by location, up and down columns 10 um wide. The engine has 7,203 scan flops, in chains of 1,801, 1,801, 1,801 and 1,800 (run engine-place-4), and our scan shift simulation passes through all four. At the top, ``scan_in`` and ``scan_out`` are 9 bits wide. Chain ``e`` runs through the chains of engine ``e`` and then the top's flops of its column and row, and the ninth chain holds the ring domain. The synchronizers stay plain flops, off the chains. The top flow inserts the scan flops at the floorplan and stitches the chains after global placement (commit b70a838). Our scan shift simulation passes through the nine chains of the routed top, 65,889 flops with those of the engines (run checks-7).
 
 ``scan_enable`` is held low in functional operation and changes only between shift and capture. The test program must keep it steady for at least two core cycles on either side of a change, and the functional constraints of both levels give its paths two cycles for setup, with hold checked at the launch edge. We took this step after the first placed engine run (engine-place-1), where the buffer tree from the ``scan_enable`` port to 7,203 scan flops and the clock gates could not meet the 40% port budget and read -37.1 ps. Sign-off's early check lists this multicycle path as one that the project must prove or assert. It rests on the test program's timing, so the integration notes must state the two-cycle rule.
 
@@ -335,12 +335,12 @@ All engine pins are on the port edge, on M5. Ingress pins are in the west half, 
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the middle of the north edge and runs down the channel between columns 1 and 2 to the middle of the spine. There it branches east and west to each engine column, and then north and south to each engine's ``clk`` pin at the middle of its port edge. Inside an engine the clock spreads from that pin. Clock nets above the last buffer level use M5 and M6 in the engines and M6 and M7 at the top. All eight engines have the same insertion delay because they are one hardened block, so the top's tree balances the spine registers against the latency that the engine's timing views give. Skew is held to 100 ps over every register of both levels, and it is measured flat because sign-off times each level on its own. Both trees are built (runs engine-route-8 and top-route-5). The engine's tree spreads 67.9 ps over its registers at the engine's sign-off (run engine-signoff-6). Flat over both levels, the skew is 111.9 ps at SS, which misses the specification's 100 ps, and 76.2 ps at FF (run checks-6).
+The clock enters at the middle of the north edge and runs down the channel between columns 1 and 2 to the middle of the spine. There it branches east and west to each engine column, and then north and south to each engine's ``clk`` pin at the middle of its port edge. Inside an engine the clock spreads from that pin. Clock nets above the last buffer level use M5 and M6 in the engines and M6 and M7 at the top. All eight engines have the same insertion delay because they are one hardened block, so the top's tree balances the spine registers against the latency that the engine's timing views give. Skew is held to 100 ps over every register of both levels, and it is measured flat because sign-off times each level on its own. Both trees are built (runs engine-route-9 and top-route-6). The engine's tree spreads 67.9 ps over its registers at the engine's sign-off (run engine-signoff-6). Flat over both levels, the skew is 114.7 ps at SS, which misses the specification's 100 ps, and 87.8 ps at FF (run checks-7). Both ends of that range lie in the engines, so the engine's tree and the top's balance of the eight engine pins set it.
 
 Routing rules
 ~~~~~~~~~~~~~
 
-Engines route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. One M7 track in four, over the whole outline, carries no shape of the block, power vias included. At the top that is 3,087 of the 12,346 M7 tracks, every fourth one from x 0.016 um at the 0.256 um pitch, and each is held free by an obstruction one wire wide over the full height of the die. Every cell with six or more signal pins, and every clock gate, gets one site (54 nm) of placement padding on each side. The flow applies these rules to a run-time copy of the kit's settings, and they only tighten it. The rules report passes on the placed top, with no shape on or too close to a reserved track and 2,532 padded cells that all have a free site on each side (run top-place-1). On the routed levels the report finds clock-trunk wires off their layers beyond pin access, 400 in the engine on engine-route-8's database (run engine-signoff-6) and 379 at the top (run top-route-5). The routed top has no shape on a reserved track and padding on all 2,602 padded cells (run top-route-5).
+Engines route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. One M7 track in four, over the whole outline, carries no shape of the block, power vias included. At the top that is 3,087 of the 12,346 M7 tracks, every fourth one from x 0.016 um at the 0.256 um pitch, and each is held free by an obstruction one wire wide over the full height of the die. Every cell with six or more signal pins, and every clock gate, gets one site (54 nm) of placement padding on each side. The flow applies these rules to a run-time copy of the kit's settings, and they only tighten it. The rules report passes on the placed top, with no shape on or too close to a reserved track and 2,532 padded cells that all have a free site on each side (run top-place-1). On the routed levels the report finds clock-trunk wires off their layers beyond pin access, 400 in the engine on engine-route-8's database (run engine-signoff-6) and 374 at the top (run top-route-6). The routed top has no shape on a reserved track and padding on all 2,615 padded cells (run top-route-6).
 
 Power grid and IR drop
 ----------------------
@@ -615,8 +615,8 @@ The reference model (``model/cti_model.py``) is written from this plan and the i
      - passes on the engine's tree netlist (4 chains, 7,203 flops) and the placed top through the engines (9 chains, 65,884 flops)
      - scan-shift-1
    * - flat timing and skew over both levels
-     - setup +15.9 ps at SS, hold +9.0 ps at SS and +3.6 ps at FF, skew 111.9 ps at SS (over the specification's 100 ps) and 76.2 ps at FF
-     - checks-6
+     - setup +22.2 ps at SS, hold +9.3 ps at SS and +4.5 ps at FF, skew 114.7 ps at SS (over the specification's 100 ps) and 87.8 ps at FF
+     - checks-7
 
 The latency assertions in ``cti_top`` skip the cycles whose look-back crosses a core reset, since the reset empties the spine's pipelines.
 
