@@ -707,3 +707,13 @@ These are the runs of the flow and the testbench that decided something, with th
      -
      - flat skew 114.7 ps at SS (fail), 87.8 ps at FF; SLVT 20.5% and 15.2%; scan shift and reset checks pass
      - dd277b8
+   * - `top-signoff-7 <top-signoff-7.rst>`_
+     - top
+     - full sign-off of top-route-6 on engine-route-9 (OPEN: levels, record)
+     - +23.3
+     - 0
+     - +5.5 (FF)
+     - 0
+     - DRC pass, LVS pass
+     - IR 0.688%, 659.0 mW; port skew 16.4 ps
+     - dd277b8

@@ -4,14 +4,14 @@ Parula-CTI is the cluster template instantiation unit of a ray-tracing GPU. It k
 
 ![cti_top routed: eight engines in two mirrored rows around the spine, which carries the top's logic and its clock trunk (run top-route-6)](runs/top-route-6.png)
 
-The design is not signed off. The engine of engine-route-9 (engine-signoff-7, flow of commit 29a3852), built again from synthesis on a new machine, passes 26 checks at its own sign-off, among them setup (+15.4 ps), hold (+4.6 ps at FF), clocks, IR (0.208%), DRC and LVS. One two-pin net of `u_adder` is over the slew limit at SS (366.1 ps against 320 ps). The engine's second ECO round now repairs what its swaps leave and routes the changed nets, in a new session once DRT-1231 stops the first route, which ended clean in four passes; but `repair_design` judged that net on its own wire estimate and left it. A scratch round that buffers such nets before repair is engine-eco-trial-2. The top's RTL changed after the freeze, to mend the ring abort handshake (commit 6ff32b6, run bench-3), so the top was built again from synthesis on engine-route-9's views (top-route-6), with the engines matched one delay step later in its clock-tree balance. Its final report reads +23.3 ps setup at SS, +5.5 ps hold at FF and no pin over the slew limit, and its SLVT share, utilization and channel checks pass. Flat timing over engine-route-9 and top-route-6 (checks-7) meets setup (+22.2 ps) and hold (+4.5 ps at FF), and its clock skew at SS is 114.7 ps against the 100 ps limit: both ends now lie in the engines, from a packer register of `u_engine_0` to an ingress register of `u_engine_6`. The other own checks pass, the scan shift and the four-state reset check among them. The top's sign-off on top-route-6 had not finished when this commit was made; the last complete one (top-signoff-6 on top-route-5: setup +16.4 ps, hold +5.2 ps at FF, port skew 26.5 ps, IR 0.691%, DRC and LVS pass, levels open) is of the RTL before the change. The rules reports of both routed levels find clock-trunk wires off their layers (400 in the engine on engine-route-8, 374 at the top on top-route-6), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5, with one later change to the top (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
+The design is not signed off. The engine of engine-route-9 (engine-signoff-7, flow of commit 29a3852), built again from synthesis on a new machine, passes 26 checks at its own sign-off, among them setup (+15.4 ps), hold (+4.6 ps at FF), clocks, IR (0.208%), DRC and LVS. One two-pin net of `u_adder` is over the slew limit at SS (366.1 ps against 320 ps). The engine's second ECO round now repairs what its swaps leave and routes the changed nets, in a new session once DRT-1231 stops the first route, which ended clean in four passes; but `repair_design` judged that net on its own wire estimate and left it. A scratch round that buffers such nets before repair is engine-eco-trial-2. The top's RTL changed after the freeze, to mend the ring abort handshake (commit 6ff32b6, run bench-3), so the top was built again from synthesis on engine-route-9's views (top-route-6), with the engines matched one delay step later in its clock-tree balance. Its final report reads +23.3 ps setup at SS, +5.5 ps hold at FF and no pin over the slew limit, and its SLVT share, utilization and channel checks pass. Flat timing over engine-route-9 and top-route-6 (checks-7) meets setup (+22.2 ps) and hold (+4.5 ps at FF), and its clock skew at SS is 114.7 ps against the 100 ps limit: both ends now lie in the engines, from a packer register of `u_engine_0` to an ingress register of `u_engine_6`. The other own checks pass, the scan shift and the four-state reset check among them. The top's sign-off on top-route-6 (top-signoff-7) passes every check but levels and record: setup +23.3 ps, hold +5.5 ps at FF, no slew pin over the limit, port skew 16.4 ps, clock slew 51.7 ps at TT, IR 0.688%, crossings, DRC and LVS. Levels stays open only because the engine's run is open. `make` at this commit rebuilds both levels from their ECO rounds on: the engine's second round now buffers the nets that its swaps leave over the slew limit, which engine-eco-trial-2 showed clears the `u_adder` net (no pin over the limit, +14.3 ps setup, +4.7 ps hold), and the top follows the engine's changed views. The rules reports of both routed levels find clock-trunk wires off their layers (400 in the engine on engine-route-8, 374 at the top on top-route-6), and engine-trunk-trial-1 traced the engine's to the global router and the M6 supply straps. Each open item stands in `signoff/pending`. The RTL is frozen at commit 68481a5, with one later change to the top (see RTL freeze below). Each measured figure below names the run in `runs/` that gave it, and [runs/runs.rst](runs/runs.rst) gives the commit of each run. Slack before routing rests on estimated parasitics and on the memories' typical-only views, so it is an estimate.
 
 ## Targets and results
 
 | Target | Specification | Checked by | Measured | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +15.4 ps at sign-off on engine-route-9 (+16.7 ps on engine-route-8, +11.2 ps on engine-route-6, -11.1 ps on engine-route-4); top +16.4 ps at sign-off on top-route-5, built on engine-route-8's views (+30.8 ps on top-route-4, +6.0 ps on top-route-3); flat over engine-route-8 and top-route-5 +15.9 ps (checks-6), over engine-route-6 and top-route-4 +11.2 ps, where the top's flow now holds its column resets into the engines to a cycle less 40 ps (-17.3 ps on those paths with top-route-3, checks-4) | engine-signoff-7, engine-signoff-6, engine-signoff-5, engine-signoff-4, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5, checks-6 |
-| Hold | SS and FF | sign-off timing | engine +4.6 ps at FF at sign-off on engine-route-9 (+3.6 ps on engine-route-8, -0.2 ps on engine-route-6, one input port); hold cells after the engine's tree 1,135 of the kit's delay cells on engine-route-8, against 1,994 buffers with the same tree on engine-route-6 (its repair's message read 151) and 1,024 on engine-route-5; top +5.2 ps at FF at sign-off on top-route-5 (+5.2 ps on top-route-4, -0.7 ps on top-route-3; 1,516 hold cells after the tree, 37 at global route); flat over both levels +9.0 ps at SS and +3.6 ps at FF (checks-6; +3.3 ps at FF in checks-5) | engine-signoff-7, engine-signoff-6, engine-signoff-5, engine-route-5, engine-route-6, engine-route-8, engine-hold-trial-1, top-route-3, top-route-4, top-route-5, top-signoff-4, top-signoff-5, top-signoff-6, checks-4, checks-5, checks-6 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps (1.06 GHz) | sign-off timing | engine +15.4 ps at sign-off on engine-route-9 (+16.7 ps on engine-route-8, +11.2 ps on engine-route-6, -11.1 ps on engine-route-4); top +23.3 ps at sign-off on top-route-6, built on engine-route-9's views (+16.4 ps on top-route-5, +30.8 ps on top-route-4, +6.0 ps on top-route-3); flat over engine-route-9 and top-route-6 +22.2 ps (checks-7), over engine-route-8 and top-route-5 +15.9 ps (checks-6), over engine-route-6 and top-route-4 +11.2 ps, where the top's flow now holds its column resets into the engines to a cycle less 40 ps (-17.3 ps on those paths with top-route-3, checks-4) | engine-signoff-7, engine-signoff-6, engine-signoff-5, engine-signoff-4, top-signoff-4, top-signoff-5, top-signoff-6, top-signoff-7, checks-4, checks-5, checks-6, checks-7 |
+| Hold | SS and FF | sign-off timing | engine +4.6 ps at FF at sign-off on engine-route-9 (+3.6 ps on engine-route-8, -0.2 ps on engine-route-6, one input port); hold cells after the engine's tree 1,135 of the kit's delay cells on engine-route-8, against 1,994 buffers with the same tree on engine-route-6 (its repair's message read 151) and 1,024 on engine-route-5; top +5.5 ps at FF at sign-off on top-route-6 (1,423 hold cells after the tree, 18 at global route; +5.2 ps on top-route-5 and on top-route-4, -0.7 ps on top-route-3; 1,516 hold cells after the tree, 37 at global route); flat over both levels +9.3 ps at SS and +4.5 ps at FF (checks-7; +3.6 ps at FF in checks-6, +3.3 ps in checks-5) | engine-signoff-7, engine-signoff-6, engine-signoff-5, engine-route-5, engine-route-6, engine-route-8, engine-route-9, engine-hold-trial-1, top-route-3, top-route-4, top-route-5, top-route-6, top-signoff-4, top-signoff-5, top-signoff-6, top-signoff-7, checks-4, checks-5, checks-6, checks-7 |
 | Clock uncertainty | 30 ps setup and 8 ps hold on `clk`, 300 ps setup on `ring_clk` | sign-off timing | applied in every run | |
 | Ring clock and scan shift | 10 ns (100 MHz) | sign-off timing | shift mode setup +5.45 ns in the engine (engine-signoff-6) and +5.01 ns at the top at SS (top-signoff-4); hold as in the functional mode | engine-signoff-6, top-signoff-4 |
 | Ingress input delay | 380 ps | sign-off timing | timed at the top's ports in both modes at every corner; setup met, hold met on every ingress port (top-signoff-4; top-signoff-5 meets hold everywhere) | top-signoff-4 |
@@ -25,7 +25,7 @@ The design is not signed off. The engine of engine-route-9 (engine-signoff-7, fl
 | Engine starting utilization | 52% | sign-off placement, floorplan check | 52.00% at floorplan, 52.48% after placement | engine-place-4 |
 | Channels between engines | at most 12 um | floorplan check, own channel check | 11.880 um | top-place-3 |
 | Outline | rectangle, twice as wide as tall | floorplan check | 795.096 x 397.548 um, engines 187.272 x 156.060 um, spine 75.06 um against 71.58 um needed | top-place-3 |
-| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine 0.208% (1.455 mV), within its share, with no cell more than 1.2 um from a via stack of its rails (engine-signoff-4, engine-signoff-5, engine-signoff-6); 0.381% on VSS before, at clock buffers at the east end of rows against the memory `u_staging_1`, past the rail's last via stack (engine-signoff-3, engine-ir-trial-1). Top: VSS 0.691% (4.84 mV) and VDD 0.583% on top-route-5 (0.696% and 0.530% on top-route-4), within its share, with the engine's supply pins written in segments (VDD 2.89% and VSS 2.46% with whole straps, top-signoff-1) | engine-signoff-3, engine-signoff-4, engine-signoff-5, engine-signoff-6, engine-ir-trial-1, top-signoff-1, top-signoff-4, top-signoff-5, top-signoff-6 |
+| Static IR drop per rail | 2% in total: 0.3% engine, 1.7% top | sign-off IR drop | engine 0.208% (1.455 mV), within its share, with no cell more than 1.2 um from a via stack of its rails (engine-signoff-4, engine-signoff-5, engine-signoff-6); 0.381% on VSS before, at clock buffers at the east end of rows against the memory `u_staging_1`, past the rail's last via stack (engine-signoff-3, engine-ir-trial-1). Top: VSS 0.688% (4.82 mV) and VDD 0.535% on top-route-6 (0.691% and 0.583% on top-route-5, 0.696% and 0.530% on top-route-4), within its share, with the engine's supply pins written in segments (VDD 2.89% and VSS 2.46% with whole straps, top-signoff-1) | engine-signoff-3, engine-signoff-4, engine-signoff-5, engine-signoff-6, engine-ir-trial-1, top-signoff-1, top-signoff-4, top-signoff-5, top-signoff-6, top-signoff-7 |
 | Throughput | one cluster per 20 cycles | sign-off bench figure `bench_cycles_per_cluster` | 17.8 cycles | bench-1 |
 | Rules reports, both levels | no clock trunk on a disallowed layer, no shape on a reserved M7 track, padding on every listed cell | own rules report | pass on both placed levels. Routed levels fail on the clock trunk's layers: beyond pin access (wires of 1 um or less within 1 um of a pin, counted apart), 400 engine trunk wires lie off M5-M6 on engine-route-8 (391 on engine-route-6) and 379 top trunk wires off M6-M7 on top-route-5 (350 on top-route-4, 359 on top-route-3). The global router lowers a trunk net's layers for the whole net where the M6 supply straps leave no free track, and nets that drive registers as well as clock cells are routed as leaf nets (engine-trunk-trial-1). Reserved M7 tracks and padding hold | engine-place-3, top-place-1, engine-route-6, engine-route-8, top-route-3, top-route-4, top-route-5, engine-trunk-trial-1 |
 | Scan chains | shift through every chain | own scan shift simulation | engine: 4 chains of 7,203 flops, pass. Top: 9 chains of 65,889 flops through the engines, pass (routed netlists of engine-route-9 and top-route-6; 65,884 on engine-route-8 and top-route-5) | scan-shift-1, checks-6, checks-7 |
