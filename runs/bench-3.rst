@@ -43,7 +43,7 @@ The programs of five other scenarios (``backpressure``, ``core_reset``, ``faults
 
 What these runs do not show:
 
-- Power-up is imitated in the middle of a run by pulling both resets low, since Verilator starts every register at zero. The four-state reset check covers the real power-up of the RTL (0 unknown samples) and, on the routed netlist, in checks-7.
+- Power-up is imitated in the middle of a run by pulling both resets low, since Verilator starts every register at zero. The four-state reset check covers a real power-up, on the RTL and on the synthesized netlists (0 unknown samples, checks-7).
 - The phase of ``clk`` against ``ring_clk`` is not swept on its own. It drifts from trial to trial.
 - The windows are measured, not proven.
 
